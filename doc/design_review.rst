@@ -1,0 +1,56 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+readers who had no part in it, working concrete cases through it. Every
+finding below was fixed in the plan before the RTL was written, or is kept as a
+stated design choice. The last column names the test or run that covers it.
+Bench runs are named by their ``+test`` argument (tb/smem_tb.sv), and Murphi
+models by their file under model/.
+
+========  ========  ==============================================  ==============================================  ==============================================
+Case      Severity  Failing case                                    Fix                                             Covered by
+========  ========  ==============================================  ==============================================  ==============================================
+R1        high      With the return ready registered before any     ``qN_ready`` drives the load enables of its     ``backpressure`` (ready toggling every cycle
+                    logic, a one-cycle drop of ready either loses   own output and skid registers directly. Only    and in random bursts, each port),
+                    the held tile or presents it twice, so only     the global stall is a function of registers.    ``random``, model/smem_pipeline.m with a free
+                    every other cycle is safe.                                                                      ready
+R2        high      A round-robin arbiter lets a later read of row  Oldest port register first, and ``req_``,       ``order``, model/smem_messages.m
+                    40 overtake an earlier store to it, so the      ``cpw_``, ``tst_`` for registers loaded at the
+                    read returns old data.                          same edge. Acceptance order is queue order.
+R3        high      A read that loses arbitration twice returns     Bare latency of 6 with T to O in one cycle,     ``workload`` (``read_latency_cycles``), the
+                    after 8 cycles with no conflict, and after one  same-edge ties to ``req_``, and ``req_ready``    latency assertion in every run with all ports
+                    conflict a saturated stream never recovers.     throttled on the issue cycles owed ahead.       ready, model/smem_pipeline.m
+R4        medium    One window that counts reads and writes over    Separate read-only and write-only windows,      ``workload``
+                    one issue slot can never reach 1000 for both.   latency from a mixed window.
+R5        medium    One return port held low stops every port and   Kept as a design choice and stated in the       ``holdlow``
+                    every write after two tiles, which can          interface document and the integration notes.
+                    deadlock a matrix unit that waits for its
+                    store before taking fragments.
+R6        high      A reset input that falls just before an edge    Each domain resets from a registered copy of    ``core_reset``, ``apb_reset``, the four-state
+                    while a registered ready is high lets a         its reset input, which also gates every ready,  reset simulation
+                    transfer through at the edge that clears the    valid and ``apb_pready``. A transfer accepted
+                    port register.                                  as the reset falls is discarded one edge later.
+R7        medium    A swizzle mode change with a write queued       A new mode is applied only with the block       ``swizzle``, model/smem_messages.m
+                    sends a later read of the same row to another   empty, every ready held low meanwhile.
+                    bank.
+R8        high      With the write crossbar sliced into the         Both crossbars select in the hub, a channel     runs/ (global-route congestion per cut of the
+                    channels, every channel needs all eight rows    carries only its two banks' nets, and the plan  first placed design)
+                    and the cut through SRAM 3 needs 146% of the    gives a track budget for each cut.
+                    M6 tracks over the macro.
+R9        medium    Four 10 um channels and eight SRAMs leave the   Channels of 6 to 10 um, 10 um clear at each     checks/ floorplan check in CI, the placed
+                    west edge covered by SRAM 0, so ``clk`` and     row end, ``clk`` just above the row, and the    picture
+                    ``rst_n`` land on its obstruction.              hub over the full height.
+S1        medium    After one four-way conflict, a write on each    A refused read holds ``cpw_ready`` and          ``writelock``
+                    write port every cycle keeps three entries      ``tst_ready`` low until it is accepted.
+                    queued, so ``req_ready`` never rises.
+========  ========  ==============================================  ==============================================  ==============================================
+
+Notes that were not faults:
+
+- The kit's SRAM model ORs a write into the row and drives X when ``ce_in`` is
+  low. The project's simulations use their own model (tb/fakeram_256x128.sv).
+- SRAM hold at FF was estimated at only +5 to +7 ps with the SRAM clock 50 ps
+  early. It must be checked after the clock tree.
+- Logic power may be nearer 90 mW than 60 mW, which would raise the IR estimate
+  from about 9 to 13 mV of the 15.8 mV limit.

@@ -1,0 +1,264 @@
+Apse-SMEM interface
+===================
+
+The block ``smem`` is the 32 KB tile shared memory of one compute unit. It
+takes 8x8 tiles of 16-bit elements from three sources, stores them as 16-byte
+rows in eight single-port banks, and returns read tiles to one of four
+matrix-unit quadrants as 32 lane fragments of 32 bits, in plain or transposed
+order. Everything below is seen at the ports and registers. The internal
+pipeline and floorplan are in the plan.
+
+Clocks and resets
+-----------------
+
+===========  =====  ========================================================
+Port         Dir    Description
+===========  =====  ========================================================
+``clk``      in     Core clock, 937 ps. Every port except ``apb_*`` is timed
+                    on its rising edge.
+``rst_n``    in     Core reset, active low, synchronous to ``clk``.
+``pclk``     in     APB clock, 10 ns, asynchronous to ``clk``.
+``presetn``  in     APB reset, active low, synchronous to ``pclk``.
+===========  =====  ========================================================
+
+The core has one parameter, ``QUEUE_DEPTH`` (request queue entries, 2 to 5).
+It changes no behaviour described here except how many tiles can be waiting.
+
+Ports
+-----
+
+A row address is 11 bits and names one 16-byte row of the 2048 in the block.
+Lane ``i`` (0 to 7) of a tile uses bits ``[11i+10:11i]`` of a row bus and bits
+``[128i+127:128i]`` of a data bus. Fragment ``l`` (0 to 31) of a return port
+sits at bits ``[32l+31:32l]``.
+
+==================  =====  =======  ==========================================
+Port                Dir    Width    Description
+==================  =====  =======  ==========================================
+``req_valid``       in     1        Tile read request valid
+``req_ready``       out    1        Tile read request accepted when high
+``req_row``         in     88       Row address of each lane
+``req_quadrant``    in     2        Return port that receives the tile
+``req_transpose``   in     1        Return the tile transposed
+``cpw_valid``       in     1        Copy-engine tile write valid
+``cpw_ready``       out    1        Copy-engine write accepted when high
+``cpw_row``         in     88       Row address of each lane
+``cpw_data``        in     1024     Row data of each lane
+``tst_valid``       in     1        Matrix-unit tile store valid
+``tst_ready``       out    1        Tile store accepted when high
+``tst_row``         in     88       Row address of each lane
+``tst_data``        in     1024     Row data of each lane
+``qN_valid``        out    1        Return port N (0 to 3) holds a tile
+``qN_ready``        in     1        Quadrant N takes the tile
+``qN_data``         out    1024     Fragments of the tile
+``apb_psel``        in     1        APB select
+``apb_penable``     in     1        APB enable
+``apb_pwrite``      in     1        APB write
+``apb_paddr``       in     12       APB byte address
+``apb_pwdata``      in     32       APB write data
+``apb_prdata``      out    32       APB read data
+``apb_pready``      out    1        APB ready
+``apb_pslverr``     out    1        APB error
+``scan_en``         in     1        Scan shift enable, low in functional mode
+``scan_in``         in     17       Scan chain inputs
+``scan_out``        out    17       Scan chain outputs
+==================  =====  =======  ==========================================
+
+Every ``req_``, ``cpw_``, ``tst_`` and ``qN_`` port uses valid/ready
+handshakes. A transfer takes place at a rising edge of ``clk`` at which both
+valid and ready are high. A source must hold valid and its payload stable from
+the cycle in which it raises valid until the transfer. The block does the same
+on its return ports. Ready may rise and fall freely while valid is low, and
+the block never makes its own ready depend on the valid of the same port in
+the same cycle.
+
+Scan chains 0 to 15 are on ``clk`` and chain 16 on ``pclk``. In the RTL the
+scan outputs are tied low and the chains are stitched during layout. Every
+chain inverts, because the scan flops have only an inverted output.
+
+Addressing and banks
+--------------------
+
+A row ``r`` is stored in bank ``b = r[2:0] ^ f``, at word ``r[10:3]`` of that
+bank's SRAM, where ``f`` is picked by the swizzle mode:
+
+======  ==========  ==================================
+Mode    ``f``       Tiles without conflicts
+======  ==========  ==================================
+0       ``3'b000``  rows 16 bytes apart
+1       ``r[5:3]``  rows 128 bytes apart
+2       ``r[6:4]``  rows 256 bytes apart
+3       ``r[7:5]``  rows 512 bytes apart
+======  ==========  ==================================
+
+The mapping is one to one within each mode, so a row written and read back
+under one mode returns its data, unless rows were written under another mode
+in between. Those can land in the same bank word. Rows written under one mode
+and read under another return unspecified data.
+
+Two lanes of one tile are in conflict when their rows map to the same bank.
+The tile then takes as many issue cycles as the largest number of its lanes
+that share one bank. In each cycle every bank serves the lowest-numbered lane
+that still waits for it. Lanes with equal rows conflict like any others.
+
+Tile reads
+----------
+
+A read of lanes ``0..7`` returns a tile whose row ``i`` is the 128-bit row at
+``req_row`` lane ``i``. Element ``(i, c)`` of the tile is bits
+``[16c+15:16c]`` of row ``i``. The tile is returned on ``q<req_quadrant>``:
+
+- plain (``req_transpose`` low): element ``(i, c)`` at ``qN_data[128i+16c+15:128i+16c]``,
+  so fragment ``l`` holds elements ``(l/4, 2(l%4))`` and ``(l/4, 2(l%4)+1)``.
+- transposed (``req_transpose`` high): element ``(i, c)`` at
+  ``qN_data[128c+16i+15:128c+16i]``.
+
+An FP8 pair moves as one 16-bit element.
+
+Tile writes
+-----------
+
+A copy-engine write or a tile store writes data lane ``i`` to row lane ``i``
+for every lane. Both sources behave alike. When two lanes of one write name the
+same row, the higher lane's data remains.
+
+Ordering
+--------
+
+The block keeps one order, the acceptance order:
+
+- Transfers accepted at different edges are ordered by their edge.
+- Transfers accepted at the same edge are ordered ``req_``, then ``cpw_``, then ``tst_``.
+- Tiles take effect in acceptance order. A read returns every row as left by
+  all writes accepted before it, on either write port, and by no write
+  accepted after it.
+- Read tiles are returned in acceptance order. Tiles for one quadrant leave its
+  port in that order. Tiles for different quadrants may be taken in any order
+  relative to each other, since each quadrant takes its own.
+
+Throughput and latency
+----------------------
+
+With every return port ready, the block accepts and completes one
+conflict-free tile per cycle, read or write, from any mix of sources: 128 bytes
+per cycle, or 136 GB/s at 1.067 GHz.
+
+The read latency is counted from the edge at which the read is accepted to the
+edge at which its return port transfers it. It is 6 cycles into an empty block.
+``req_ready`` is held low whenever a read accepted now could be delayed beyond
+8 cycles by issue cycles already owed to earlier tiles. So while every return
+port is ready, every conflict-free read returns within 8 cycles, whatever the
+write ports do. A read with conflicts takes one more cycle for each extra issue
+cycle of its own.
+
+The owed issue cycles ``W`` are counted over the tiles held inside the block
+that will issue ahead of a read accepted now: each tile counts its largest
+same-bank lane count, less the cycles that it has already issued. Reads are
+accepted while ``W`` is at most 3, which leaves at most 2 cycles above the
+empty-block latency.
+
+Writes are limited only by space in the block. To keep writes from shutting
+reads out, a read that is refused (``req_valid`` high and ``req_ready`` low at
+an edge) holds ``cpw_ready`` and ``tst_ready`` low from the next cycle until
+the read is accepted or ``req_valid`` falls.
+
+Return ports and backpressure
+-----------------------------
+
+Each return port holds up to two tiles, the one presented on ``qN_data`` and
+one spare. ``qN_ready`` acts in the same cycle: a tile is taken at every edge
+at which ``qN_valid`` and ``qN_ready`` are high, and a port may be offered a
+new tile in the cycle after it took one, so a port that is always ready takes
+one tile per cycle.
+
+When a port has two tiles waiting and a third tile for that port has been
+read, the whole block stops: no other port receives a tile and no tile, read or
+write, issues until that port takes a tile. The sources keep being accepted
+until the block's queue fills. Nothing is lost or repeated. A quadrant that
+waits for its own tile store to be accepted before it takes fragments can
+therefore deadlock the block, as the integration notes say.
+
+Registers
+---------
+
+The APB slave follows AMBA APB with wait states and error response. Addresses
+are byte addresses of 32-bit registers. Bits not listed read 0 and are ignored
+on write.
+
+=======  ==================  ======  =====  =====================================
+Offset   Name                Access  Reset  Description
+=======  ==================  ======  =====  =====================================
+0x000    ``MODE``            RW      0      ``[1:0]`` swizzle mode
+0x004    ``CLEAR``           W       \-     Write with bit 0 high to clear both
+                                            counters. Reads 0.
+0x008    ``CONFLICT_TILES``  R       0      Tiles that met a bank conflict,
+                                            saturating at ``2^32-1``
+0x00C    ``EXTRA_CYCLES``    R       0      Issue cycles beyond one per tile,
+                                            summed over tiles, saturating
+=======  ==================  ======  =====  =====================================
+
+Every register lives in the core domain. An access to one of the four
+addresses crosses to the core and back over a four-phase request and
+acknowledge handshake and completes with wait states, about 4 to 8 ``pclk``
+cycles. An access to any other address completes without wait states, with
+``apb_pslverr`` high and ``apb_prdata`` zero. A write to ``CONFLICT_TILES`` or
+``EXTRA_CYCLES`` crosses like any other access, completes with
+``apb_pslverr`` high and changes nothing. A read of ``CLEAR`` returns 0
+without error. The slave starts an access in its setup phase, on
+``apb_psel``, and registers every response, so ``apb_penable`` is not read.
+
+Both counters count read and write tiles, when a tile starts to issue. A tile
+whose largest same-bank lane count is ``k`` adds 1 to ``CONFLICT_TILES`` if
+``k`` is 2 or more, and adds ``k-1`` to ``EXTRA_CYCLES``. A clear that takes
+effect at the edge at which a tile starts to issue wins, so that tile is
+counted before the clear and lost. A counter read returns the value at the
+first ``clk`` edge at which the core sees the request.
+
+A write to ``MODE`` takes effect only when no tile is waiting to issue. From
+the cycle after the core sees the write until the mode is applied, every source
+port holds its ready low, for at least one cycle even when the block is empty.
+Tiles that have started to issue carry their bank numbers with them, so the
+mode does not reach them. Tiles accepted before are completed under the old
+mode, and tiles accepted after run under the new one. So each tile runs wholly
+under one mode. The write completes after the mode is applied, which can take
+as long as the return ports hold the block stopped.
+
+Reset
+-----
+
+Each domain resets from a copy of its reset input registered on its own clock.
+``rst_n`` is sampled at every edge of ``clk``, and the core is in reset from the
+edge after the first edge at which ``rst_n`` is seen low, until the edge at
+which it is seen high again.
+
+While the core is in reset, ``req_ready``, ``cpw_ready``, ``tst_ready`` and
+every ``qN_valid`` are low. A transfer accepted at the edge at which ``rst_n``
+is first seen low is discarded by the reset one edge later. Every tile
+accepted before the reset is either written or not, and every read not yet
+returned is lost, including a tile waiting on a return port. The stored rows
+keep their contents, except that rows of writes in flight are either old or
+new. After ``rst_n`` is seen
+high, the ports are ready from the next cycle, and a transfer offered in that
+first cycle is accepted. The core reset clears ``MODE`` and both counters.
+
+While the APB side is in reset, ``apb_pready`` is low and ``apb_pslverr`` low.
+``presetn`` alone does not touch the core: the mode and counters keep their
+values and tile traffic goes on. A register access in flight when
+``presetn`` falls is abandoned. Whether an abandoned ``MODE`` write or
+``CLEAR`` takes effect is not specified. The next access after ``presetn``
+rises waits until the abandoned handshake has ended, and then completes
+normally.
+
+An APB access to a register while the core is in reset waits (``apb_pready``
+low) until the core leaves reset, and then completes against the reset
+values. A clear or mode write made that way acts on the core as it leaves
+reset.
+
+Scan
+----
+
+With ``scan_en`` high every register of the block shifts, one position per
+rising edge of its clock, from ``scan_in[n]`` to ``scan_out[n]``. Every
+clock gate passes the clock while ``scan_en`` is high. Shift runs at 100 MHz on
+both clocks. In functional mode ``scan_en`` must be low, and the scan inputs are
+ignored.

@@ -1,0 +1,264 @@
+Apse-SMEM plan
+==============
+
+``smem`` is the tile shared memory of one GPU compute unit: 32 KB in eight
+banks of one ``fakeram_256x128`` each, fed by a tile read port, the async copy
+engine and the matrix units' tile stores, and returning read tiles to four
+matrix-unit quadrants. It runs at 937 ps (1.067 GHz) on ASAP7 with M8 and M9
+removed, so signals and the power grid share M1 to M7. It is placed flat as
+one level. The behaviour at the ports is specified in the interface document
+(doc/interface.rst). This note gives the pipeline, the floorplan, the clocks
+and power, and the budgets behind them.
+
+Pipeline
+--------
+
+A conflict-free read passes these registers, one clock edge each:
+
+====  ===========================  =============================================
+Edge  Register                     Place
+====  ===========================  =============================================
+1     port register (P)            west edge (``req_``, ``cpw_``), east edge (``tst_``)
+2     queue entry (Q)              hub, with bank ids, same-bank matrix and multiplicity
+3     bank register (I)            bank channel
+4     SRAM input latch (S)         macro, with a lane tag register beside it
+5     tile register (T)            hub
+6     output register (O)          north edge (q0, q1), south edge (q2, q3)
+====  ===========================  =============================================
+
+The matrix unit takes the tile at edge 7, so the bare read latency is 6
+cycles. The scheduler allows 8, which leaves 2 cycles for issue cycles owed to
+earlier tiles. No stage may be added, and T to O must close in one cycle.
+
+The units are:
+
+=====================  =========================================================
+Module                 Function
+=====================  =========================================================
+``smem_intake``        port registers, oldest-first arbiter, read throttle
+``smem_swizzle``       bank ids, 28-pair same-bank matrix and multiplicity
+``smem_queue``         ``QUEUE_DEPTH`` whole-tile entries
+``smem_issue``         pending lane mask and grant, conflict counters
+``smem_write_xbar``    row-to-bank selection in the hub
+``smem_bank`` (x8)     bank register, replay register, lane tag
+``smem_sram`` (x8)     wrapper of ``fakeram_256x128``
+``smem_read_xbar``     bank-to-lane selection that undoes the swizzle
+``smem_transpose``     tile register T and plain or transposed fragment order
+``smem_return`` (x4)   output register O and skid register
+``smem_regs``          APB slave, mode and counters, crossings
+``smem_clock_gate``    wrapper of ``ICGx1_ASAP7_75t_L``
+``smem_sync``          two-flop synchronizer
+=====================  =========================================================
+
+Issue loop
+~~~~~~~~~~
+
+The loop closed in one cycle holds only the pending lane mask of the head
+entry. The entry brings its bank ids and the same-bank matrix from the queue,
+so a lane's collision flag is an AND-OR over at most seven lower lanes, the
+grant is the pending mask without the flagged lanes, and the mask loses the
+granted lanes. A tile whose worst bank is shared by ``k`` lanes issues in
+``k`` cycles. This is the collision flag per output with fixed input priority
+of the reference router paper (section 2.2.2, contention handling), with lane
+0 as the highest priority. Its mesh and packet format do not apply.
+
+Stall and replay
+~~~~~~~~~~~~~~~~
+
+Each return port has an output register and a skid register, and its ready
+input reaches only their load enables. When T holds a complete tile for a port
+whose skid register is full, a global stall holds the issue state, the bank
+registers, the lane tags and T. The SRAM latches its inputs at every edge and
+cannot hold, so under stall each bank presents its previous access again from
+the replay register. A repeated read returns the same row and a repeated write
+stores the same data. The stall is a function of registers only.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The read throttle counts the issue cycles owed ahead of a read accepted now
+(``W``: each waiting tile's worst bank multiplicity, less the cycles it has
+already issued). A read issues ``W - 1`` cycles late at most, since the issue
+stage works one cycle ahead of the read's entry into the queue, so ``W`` up to
+3 keeps every conflict-free read within 6 + 2 cycles. A refused read holds the
+write ports' ready low, so writes can not keep ``W`` above 3 forever.
+
+Stage timing at SS
+~~~~~~~~~~~~~~~~~~
+
+At SS, 0.63 V and 100 C, an LVT flip-flop gives its output about 55 ps after
+the clock and a loaded inverter takes about 18 ps. The SRAM gives data 218 ps
+after its clock and needs 50 ps of setup, both taken 10% late because the macro
+has only a typical view. A buffered 200 um route on M5 costs 100 to 150 ps. The
+usable cycle is 937 ps less 30 ps of uncertainty, with 5% derate on cells and
+wires.
+
+==============================  =====  ==================================================
+Path                            Est.   Content
+==============================  =====  ==================================================
+port to P                       520    420 ps outside, pin buffer, clock gate enable
+P to Q                          420    arbiter mux, swizzle XOR, bank compare, multiplicity, 100 um
+Q to I (issue)                  400    head select, collision, grant, write crossbar, 110 um
+issue loop                      200    collision, grant, mask
+stall to replay and gates       500    skid flags, AND, fanout to 30 gates and 1,104 mux selects
+I to SRAM                       150    replay mux, channel wire, 55 ps setup
+SRAM to T                       440    240 ps macro, 100 um, one-hot lane select
+T to O                          290    transpose mux, 200 um, skid mux
+O to port                       450    120 ps inside, 375 ps outside
+``qN_ready`` to O and skid      480    375 ps outside, enable of 2 clock gates per port
+==============================  =====  ==================================================
+
+The estimates all leave more than 400 ps, the issue stage and the stall being
+the longest. Placed and routed figures are in runs/.
+
+Size
+----
+
+The planned size, before the first synthesis, was about 18,700 flip-flops and
+23,800 other cells at ``QUEUE_DEPTH`` 4, or 42,500 instances, and 44,400 at
+depth 5. Each queue entry costs about 1,900 cells. The counts from synthesis
+are in runs/ and the README, and ``QUEUE_DEPTH`` is set to the depth that
+comes nearest 50,000 instances. Nothing is added to reach a size.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is sized for 46% utilization at the floorplan with the SRAMs and
+scan flip-flops counted. The floorplan script reads the synthesized netlist,
+counts every ``DFFHQN`` at the area of the ``SDFH`` that replaces it, adds the
+eight SRAMs (16.72 x 84 um, 1,404.5 um2 each, 11,236 um2 together), and sets
+the core to a width of 1.2 times its height for that area. The figures of each
+run are in runs/.
+
+SRAM row and channels
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs sit in one row at mid-height, in four mirrored pairs. The left SRAM
+of a pair is flipped (MY) and the right one is not (R0), so both pin edges face
+the channel between them. The row takes 8 x 16.72 = 133.8 um of SRAM and four
+channels of 8 um. The hub lies between the second and third pair at the centre
+of the die, over the full height between the rows of return registers. Both
+crossbars select in the hub, because M1 to M4 are blocked over the SRAMs and
+only M6 crosses the row sideways. A channel then carries only its two banks'
+nets (2 x 137 in, 2 x 128 out) and their hold buffers. The row ends at least
+10 um from the west and east edges, so both edges are free over their whole
+height for pins and port registers.
+
+Pins
+~~~~
+
+================  =====  ===========  ======================================
+Interface         Edge   Layers       Pins
+================  =====  ===========  ======================================
+``q0_``           north  M5, M7       1,026, west half
+``q1_``           north  M5, M7       1,026, east half, ending at the keep-out
+``q2_``           south  M5, M7       1,026, west half
+``q3_``           south  M5, M7       1,026, east half
+``req_``          west   M4, M6       93
+``cpw_``          west   M4, M6       1,114
+``clk``, ``rst_n``  west  M4          2, just above the SRAM row
+``tst_``          east   M4, M6       1,114
+``apb_``          east   M4, M6       81, below the keep-out
+``scan_``         east   M4, M6       35, south of the APB pins
+``pclk``, ``presetn``  east  M4       2
+================  =====  ===========  ======================================
+
+The north edge is the tightest. With a die about 228 um wide, 213 um lie west
+of the keep-out, which is 4,437 M5 tracks at 48 nm and 3,328 M7 tracks at
+64 nm. The M5 straps take about 6% and the M7 straps up to 40%, leaving about
+4,170 and 2,000 free tracks. Two thirds of the 2,052 pins go on every third
+free M5 track (1,368 pins over about 4,100 tracks) and the rest on free M7
+tracks between straps (684). No pin is placed along the keep-out, so pins that
+would lie above it are not needed.
+
+Vertical cuts through the SRAM row
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nets that cross a vertical line through the row use M2, M4 and M6 above and
+below the row and M6 alone over the SRAMs. For a die about 190 um tall, the row
+takes 84 um. Over the row M6 gives 1,312 tracks, less 15% for the grid, or
+1,115. Above and below it (106 um) M4 gives 2,208 tracks and M6 1,408. M2 is
+left out of the count because cell pins use most of it. Each cut has 4,731
+tracks.
+
+=====================  =====================================  =====  ======
+Cut                    Nets crossing                          Nets   Share
+=====================  =====================================  =====  ======
+west of the row        intake ``req_``, ``cpw_``              1,207  26%
+SRAM 1                 intake, channel 0, q0/q2 returns       2,250  48%
+SRAM 3                 intake, channels 0 and 1, returns      3,970  84%
+hub                    returns only                           0      0%
+SRAM 4                 ``tst_``, channels 2 and 3, returns    3,870  82%
+SRAM 6                 ``tst_``, channel 3, returns           2,200  47%
+=====================  =====================================  =====  ======
+
+The return nets are counted as if each fragment ran from the hub to its output
+register along the shortest path, so that a q0 lane at x crosses every cut
+between x and the hub. The cuts next to the hub exceed 70% on M4 and M6 alone,
+so the global router must use M2 there, or the return and intake wires must
+share the row's M6 better. The first placed design's global route gives the
+real figure, and it is recorded in runs/ beside this estimate.
+
+Keep-out
+~~~~~~~~
+
+The 15 x 15 um keep-out at the northeast corner is a hard placement blockage
+with routing blockages on M1 to M5. Only M6 and M7 cross it.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails on the cell rows, M5 straps over the rows and the
+SRAMs (whose supply pins are M4 bars), M6 straps within 15% of the M6 tracks and
+M7 straps within 40% of the M7 tracks. It is fed at M7 points no more than 40
+um apart. The strap widths and pitches, and the track shares that they give,
+are printed by the grid script and recorded in runs/. A project script reports
+the shares on the routed database.
+
+Static IR drop is judged at SS, where 2.5% of 0.63 V is 15.8 mV for each rail.
+Each SRAM is assumed to draw 3 mW (4.8 mA). The logic is estimated at 40 to
+90 mW, so each rail carries 110 to 150 mA through about 30 feed points, for
+an estimated 9 to 13 mV. These figures are estimates that rest on the assumed
+SRAM power. Where the block sits in a hierarchy, the compute unit's own drop
+adds to this one, so the 2.5% must be shared out between the levels.
+
+Clocks
+------
+
+``clk`` enters the west edge just above the SRAM row, and the root buffer of
+its tree sits at the hub. The SRAM clock pins are balanced about 50 ps ahead of
+the register tree, to absorb the macro's 50 ps hold without buffer chains.
+Slew at register clock pins stays under 60 ps at TT. ``pclk`` enters the east
+edge and clocks only the APB slave and its side of the crossings.
+
+Every register is a scan flip-flop (``SDFH``, which has only an inverted
+output, so every chain inverts). The chains are stitched by location after the
+first global placement: 16 chains on ``clk`` of about 1,200 flip-flops each and
+one on ``pclk``. No chain ends on a synchronizer's first stage. Clock gates take
+``scan_en`` on their test enable.
+
+Threshold voltages
+------------------
+
+LVT is the main flavour. SLVT is kept for the issue loop and the long hub
+paths, within 35% of cells. RVT may take non-critical logic and hold buffers.
+
+Technology
+----------
+
+A script derives the seven-layer technology from the installed ASAP7 platform
+into the build folder. It removes M8, M9, V7 and V8 from the technology LEF,
+the GDS layer map and the extraction rules. The flow, the router and sign-off
+read only these derived files. A project script finds zero shapes on M8, M9,
+V7 and V8 in the GDS.
+
+Verification
+------------
+
+- The interface document and the reference model (tb/smem_ref.sv) come before
+  the RTL, and the testbench is written from the interface document.
+- The ordering and replay rules are model-checked in Murphi (doc/models.rst).
+- Sign-off is the installed ``signoff`` command, configured in signoff/.
