@@ -1,0 +1,42 @@
+{
+  "top": "smem",
+  "files": [
+    "rtl/smem_clock_gate.sv",
+    "rtl/smem_sync.sv",
+    "rtl/smem_sram.sv",
+    "rtl/smem_swizzle.sv",
+    "rtl/smem_intake.sv",
+    "rtl/smem_queue.sv",
+    "rtl/smem_issue.sv",
+    "rtl/smem_write_xbar.sv",
+    "rtl/smem_bank.sv",
+    "rtl/smem_read_xbar.sv",
+    "rtl/smem_transpose.sv",
+    "rtl/smem_return.sv",
+    "rtl/smem_regs.sv",
+    "rtl/smem.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.937, "target_ns": 0.937},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "smem_tb",
+    "files": ["tb/fakeram_256x128.sv", "tb/smem_ref.sv", "tb/smem_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/smem_ref.sv",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/smem_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
