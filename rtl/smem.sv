@@ -1,6 +1,6 @@
 // Tile shared memory of one compute unit.
 module smem #(
-  parameter int QUEUE_DEPTH = 4         // 2 to 5
+  parameter int QUEUE_DEPTH = 5         // 2 to 5
 ) (
   input  logic          clk,
   input  logic          rst_n,
