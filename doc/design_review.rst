@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 readers who had no part in it, working concrete cases through it. Every
 finding below was fixed in the plan before the RTL was written, or is kept as a
-stated design choice. The last column names the test or run that covers it.
+stated design choice. Row A1 is a later change of the architecture, checked
+the same way against the cases above (mode change, latency bound, input
+budget). The last column names the test or run that covers it.
 Bench runs are named by their ``+test`` argument (tb/smem_tb.sv), and Murphi
 models by their file under model/.
 
@@ -44,6 +46,11 @@ R9        medium    Four 10 um channels and eight SRAMs leave the   Channels of 
 S1        medium    After one four-way conflict, a write on each    A refused read holds ``cpw_ready`` and          ``writelock``
                     write port every cycle keeps three entries      ``tst_ready`` low until it is accepted.
                     queued, so ``req_ready`` never rises.
+A1        medium    Trial synthesis: the multiplicity computed      Bank ids and the same-bank matrix are computed  ``conflicts``, ``swizzle``, ``workload``
+                    behind the port register lies on the            at the inputs and stored in the port register.  (``read_latency_cycles``), model/smem_pipeline.m
+                    ``req_ready`` path, and ahead of it misses the  A tile takes its mode at acceptance, and a mode
+                    input budget by 278 ps.                         change waits only for the port registers and
+                                                                    the queue to empty.
 ========  ========  ==============================================  ==============================================  ==============================================
 
 Notes that were not faults:

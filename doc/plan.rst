@@ -18,8 +18,9 @@ A conflict-free read passes these registers, one clock edge each:
 ====  ===========================  =============================================
 Edge  Register                     Place
 ====  ===========================  =============================================
-1     port register (P)            west edge (``req_``, ``cpw_``), east edge (``tst_``)
-2     queue entry (Q)              hub, with bank ids, same-bank matrix and multiplicity
+1     port register (P)            west edge (``req_``, ``cpw_``), east edge (``tst_``),
+                                   with bank ids and the same-bank matrix
+2     queue entry (Q)              hub, with the multiplicity
 3     bank register (I)            bank channel
 4     SRAM input latch (S)         macro, with a lane tag register beside it
 5     tile register (T)            hub
@@ -71,7 +72,22 @@ whose skid register is full, a global stall holds the issue state, the bank
 registers, the lane tags and T. The SRAM latches its inputs at every edge and
 cannot hold, so under stall each bank presents its previous access again from
 the replay register. A repeated read returns the same row and a repeated write
-stores the same data. The stall is a function of registers only.
+stores the same data. The stall is a function of registers only. It reaches the enables of about 80
+clock gates (one per 128-bit lane of the held registers, one per bank) and the
+eight replay selects.
+
+Swizzle at the inputs
+~~~~~~~~~~~~~~~~~~~~~
+
+The bank ids and the same-bank matrix are computed from the input rows and
+stored in the port register, and the multiplicity is formed from the stored
+matrix on the way into the queue. Trial synthesis placed the multiplicity
+either 278 ps over the input budget, when computed ahead of the port register,
+or on the ``req_ready`` output path, when computed behind it. The throttle
+needs only whether a port register's multiplicity reaches 2, 3 or 4, which
+the stored matrix gives in a few gates. The queue part of the owed cycles is
+kept in a counter that adds each entry's multiplicity when it enters and
+subtracts one for each issue cycle.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -96,11 +112,11 @@ wires.
 ==============================  =====  ==================================================
 Path                            Est.   Content
 ==============================  =====  ==================================================
-port to P                       520    420 ps outside, pin buffer, clock gate enable
-P to Q                          420    arbiter mux, swizzle XOR, bank compare, multiplicity, 100 um
+port to P (swizzle)             520    420 ps outside, swizzle XOR, bank compare
+P to Q                          420    multiplicity, arbiter mux, 100 um
 Q to I (issue)                  400    head select, collision, grant, write crossbar, 110 um
 issue loop                      200    collision, grant, mask
-stall to replay and gates       500    skid flags, AND, fanout to 30 gates and 1,104 mux selects
+stall to replay and gates       500    skid flags, AND, fanout to 80 gates and 1,104 mux selects
 I to SRAM                       150    replay mux, channel wire, 55 ps setup
 SRAM to T                       440    240 ps macro, 100 um, one-hot lane select
 T to O                          290    transpose mux, 200 um, skid mux

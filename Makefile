@@ -1,0 +1,129 @@
+include tools/tools.mk
+include tools/pnr.mk
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+TECH_DIR = $(BUILD)/tech
+PNR_DIR ?= $(BUILD)/pnr
+NETLIST ?= $(SYNTH_NETLIST)
+FUNC_SDC ?= constraints/smem_func.sdc
+PLACED_IMAGE = doc/images/placed.png
+
+# Each stage reruns when the content of one of its inputs changes. Its inputs
+# file lists their hashes and is rewritten only when one of them differs.
+define hash_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@echo "$(1): running $(2)"
+	@start=$$(date +%s); \
+	NETLIST=$(NETLIST) SDC=$(FUNC_SDC) PNR_DIR=$(PNR_DIR) $(PNR_RUN) $(2) > $(PNR_DIR)/$(1).log 2>&1 \
+	    || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }; \
+	echo "$(1): done in $$(( $$(date +%s) - start )) s, log $(PNR_DIR)/$(1).log"
+endef
+
+# TECHNOLOGY
+TECH_INPUTS = flow/tech.tcl flow/settings.tcl \
+    $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/rcx_patterns.rules \
+    $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+    $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/KLayout/asap7.lyp
+TECH_OUTPUTS = $(TECH_DIR)/asap7_7m.lef $(TECH_DIR)/rcx_patterns.rules $(TECH_DIR)/setRC.tcl \
+    $(TECH_DIR)/make_tracks.tcl $(TECH_DIR)/asap7_7m.lyt $(TECH_DIR)/asap7_7m.lyp
+
+$(TECH_DIR)/inputs.sha256: always-check
+	$(call hash_inputs,$(TECH_INPUTS))
+
+$(TECH_DIR)/asap7_7m.lef: $(TECH_DIR)/inputs.sha256
+	tclsh flow/tech.tcl
+
+tech: $(TECH_DIR)/asap7_7m.lef
+
+# FLOORPLAN, SCAN FLOPS
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/read_constraints.tcl flow/settings.tcl $(NETLIST) $(FUNC_SDC) $(TECH_OUTPUTS)
+
+$(PNR_DIR)/1_floorplan.inputs: $(NETLIST) $(TECH_DIR)/asap7_7m.lef always-check
+	$(call hash_inputs,$(FLOORPLAN_INPUTS))
+
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.inputs
+	$(call run_stage,1_floorplan,flow/floorplan.tcl)
+	@grep -h '^die:\|^sram row:\|^scan:' $(PNR_DIR)/1_floorplan.log
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+
+# POWER GRID
+PDN_INPUTS = flow/pdn.tcl flow/settings.tcl $(PNR_DIR)/1_floorplan.odb $(TECH_OUTPUTS)
+
+$(PNR_DIR)/2_pdn.inputs: $(PNR_DIR)/1_floorplan.odb always-check
+	$(call hash_inputs,$(PDN_INPUTS))
+
+$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/2_pdn.inputs
+	$(call run_stage,2_pdn,flow/pdn.tcl)
+	@grep -h '^grid:\|^pdn:' $(PNR_DIR)/2_pdn.log
+
+pdn: $(PNR_DIR)/2_pdn.odb
+
+# PLACEMENT, SCAN CHAINS
+PLACE_INPUTS = flow/place.tcl flow/scan.tcl flow/read_constraints.tcl flow/settings.tcl $(FUNC_SDC) $(PNR_DIR)/2_pdn.odb $(TECH_OUTPUTS)
+
+$(PNR_DIR)/3_place.inputs: $(PNR_DIR)/2_pdn.odb always-check
+	$(call hash_inputs,$(PLACE_INPUTS))
+
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_place.inputs
+	$(call run_stage,3_place,flow/place.tcl)
+	@grep -h '^scan:\|^congestion:\|^timing:\|^check:\|^tns\|^wns\|^worst slack\|^Design area' $(PNR_DIR)/3_place.log
+
+place: $(PNR_DIR)/3_place.odb
+
+# PICTURE
+$(PNR_DIR)/picture.inputs: $(PNR_DIR)/3_place.odb always-check
+	$(call hash_inputs,flow/picture.tcl $(PNR_DIR)/3_place.def)
+
+$(PLACED_IMAGE): $(PNR_DIR)/picture.inputs
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/3_place.def IMAGE=$@ \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
+
+picture: $(PLACED_IMAGE)
+
+# FLOORPLAN CHECK
+# The check holds the placed design and the flow's settings to the floorplan
+# and scan targets. Its bad cases must each make it fail.
+FLOORPLAN_CHECK = openroad -no_init -no_splash -exit checks/check_floorplan.tcl
+
+check-floorplan: $(PNR_DIR)/3_place.odb
+	DEF=$(PNR_DIR)/3_place.def FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def SETTINGS=flow/settings.tcl \
+	    CHAINS=$(PNR_DIR)/scan_chains.txt $(FLOORPLAN_CHECK)
+
+check-floorplan-bad: $(PNR_DIR)/3_place.odb
+	@for case in tests/cases/floorplan_bad_*.def; do \
+	    echo "check-floorplan-bad: $$case"; \
+	    if DEF=$$case FLOORPLAN_DEF=$$case SETTINGS=flow/settings.tcl CHAINS=tests/cases/scan_chains_bad.txt \
+	        $(FLOORPLAN_CHECK) > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	        echo "check-floorplan-bad: $$case passed, but must fail"; exit 1; \
+	    fi; \
+	    grep '^FAIL' $(BUILD)/check_floorplan_bad.log; \
+	done
+	@echo "check-floorplan-bad: the settings case"
+	@if DEF=$(PNR_DIR)/3_place.def FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def SETTINGS=tests/cases/settings_bad.tcl \
+	    CHAINS=$(PNR_DIR)/scan_chains.txt \
+	    $(FLOORPLAN_CHECK) > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	    echo "check-floorplan-bad: tests/cases/settings_bad.tcl passed, but must fail"; exit 1; \
+	fi
+	@grep '^FAIL' $(BUILD)/check_floorplan_bad.log
+
+clean-pnr:
+	rm -rf $(PNR_DIR) $(TECH_DIR)
+
+.PHONY: tech floorplan pdn place picture check-floorplan check-floorplan-bad clean-pnr
+
+# CONTINUOUS INTEGRATION
+# Function checks of the sign-off, the flow through placement, the early
+# constraint check, the floorplan check and the equivalence of the placed
+# netlist. It ends with the count of passed and failed steps.
+ci:
+	bash .ci/steps
+
+.PHONY: ci

@@ -1,0 +1,210 @@
+set block [ord::get_db_block]
+
+# CLOCK DOMAINS
+# A flop belongs to the clock port that its CLK pin reaches back through
+# clock gates, buffers and inverters.
+set clock_of_net [dict create]
+proc clock_root {net} {
+    if {[dict exists $::clock_of_net $net]} {
+        return [dict get $::clock_of_net $net]
+    }
+    set root {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set root [$bterm getName]
+        }
+    }
+    if {$root eq {}} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            set inputs {}
+            foreach pin [$driver getITerms] {
+                if {[$pin isInputSignal] && [[$pin getMTerm] getSigType] ni {POWER GROUND}} {
+                    lappend inputs $pin
+                }
+            }
+            set clock_pin [$driver findITerm CLK]
+            if {$clock_pin ne "NULL"} {
+                set inputs [list $clock_pin]
+            }
+            if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+                error "scan: clock net [$net getName] is driven by [$driver getName] ([[$driver getMaster] getName]), which is no gate or buffer"
+            }
+            set root [clock_root [[lindex $inputs 0] getNet]]
+        }
+    }
+    if {$root eq {}} {
+        error "scan: clock net [$net getName] has no driver"
+    }
+    dict set ::clock_of_net $net $root
+    return $root
+}
+
+# The flop that drives a net, looking back through buffers and inverters.
+proc source_flop {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq {}} {
+            return {}
+        }
+        if {[string match "${::scan_flop_prefix}*" [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set inputs {}
+        foreach pin [$driver getITerms] {
+            if {[$pin isInputSignal] && [[$pin getMTerm] getSigType] ni {POWER GROUND}} {
+                lappend inputs $pin
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return {}
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return {}
+}
+
+set flops [dict create]
+set domain_of [dict create]
+set unscanned {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} {
+        continue
+    }
+    if {![string match "${scan_flop_prefix}*" [$master getName]]} {
+        if {![string match ICG* [$master getName]]} {
+            lappend unscanned "[$inst getName] ([$master getName])"
+        }
+        continue
+    }
+    set clock [clock_root [[$inst findITerm CLK] getNet]]
+    dict lappend flops $clock $inst
+    dict set domain_of $inst $clock
+}
+if {$unscanned ne {}} {
+    error "scan: [llength $unscanned] registers have no scan flop, first [lrange $unscanned 0 4]"
+}
+foreach clock [dict keys $flops] {
+    if {$clock ni [list $core_clock $apb_clock]} {
+        error "scan: [llength [dict get $flops $clock]] flops on $clock, which has no chain"
+    }
+}
+
+# A chain must not end on the first stage of a synchronizer: the flop whose
+# data comes from a flop of the other clock. Nor on a flop that already
+# drives a port.
+proc bad_end {inst} {
+    set source [source_flop [[$inst findITerm D] getNet]]
+    if {$source ne {} && [dict get $::domain_of $source] ne [dict get $::domain_of $inst]} {
+        return 1
+    }
+    if {[string match $::sync_first_stage [$inst getName]]} {
+        return 1
+    }
+    return [expr {[llength [[[$inst findITerm QN] getNet] getBTerms]] > 0}]
+}
+
+# ORDER
+# Flops are taken in bands of the serpentine order (west to east, then back)
+# and cut into chains of equal length.
+proc sort_serpentine {insts} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set band [expr {int($y / ($::chain_band * $::dbu))}]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    }
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    return [lmap item $keyed {lindex $item 2}]
+}
+
+set chains {}
+set ordered [sort_serpentine [dict get $flops $core_clock]]
+set total [llength $ordered]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $total / $core_chains}]
+    set last [expr {($chain + 1) * $total / $core_chains - 1}]
+    lappend chains [list $core_clock [lrange $ordered $first $last]]
+}
+lappend chains [list $apb_clock [sort_serpentine [dict get $flops $apb_clock]]]
+
+# STITCH
+# Each SI takes the QN of the flop before it. SDFH has only QN, so every
+# stage of a chain inverts.
+set tie_nets {}
+# The chain list names flops as the netlist does, without the DEF's escapes.
+set chain_file [open $pnr_dir/scan_chains.txt w]
+set index 0
+foreach chain $chains {
+    lassign $chain clock members
+    set end [expr {[llength $members] - 1}]
+    while {$end >= 0 && [bad_end [lindex $members $end]]} {
+        incr end -1
+    }
+    if {$end < 0} {
+        error "scan: chain $index has no flop that may end it"
+    }
+    set members [concat [lreplace $members $end $end] [list [lindex $members $end]]]
+
+    set in_term [$block findBTerm "$scan_in_port\[$index\]"]
+    set out_term [$block findBTerm "$scan_out_port\[$index\]"]
+    if {$in_term eq "NULL" || $out_term eq "NULL"} {
+        error "scan: no port $scan_in_port\[$index\] or $scan_out_port\[$index\]"
+    }
+    set previous [$in_term getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "$scan_in_port\[$index\]"]
+        $in_term connect $previous
+    }
+    puts $chain_file "chain $index $clock [llength $members] $scan_in_port\[$index\] $scan_out_port\[$index\]"
+    foreach inst $members {
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        puts $chain_file [string map {\\ {}} [$inst getName]]
+    }
+    set old [$out_term getNet]
+    if {$old ne "NULL"} {
+        $out_term disconnect
+        lappend tie_nets $old
+    }
+    $out_term connect $previous
+    puts [format "scan: chain %2d on %-4s %5d flops" $index $clock [llength $members]]
+    incr index
+}
+close $chain_file
+
+# The scan outputs were tied low in the netlist: drop the ties now unused.
+foreach net [lsort -unique $tie_nets] {
+    if {[llength [$net getBTerms]] > 0} {
+        continue
+    }
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        foreach driver $drivers {
+            if {[string match TIE* [[$driver getMaster] getName]]} {
+                odb::dbInst_destroy $driver
+            }
+        }
+        odb::dbNet_destroy $net
+    }
+}
