@@ -1,0 +1,21 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are in ps at SS unless
+the row says otherwise. Before the clock tree they use ideal clocks and
+estimated wires. The record of each run is in the file named in the last
+column.
+
+=====  ========  ==========  ============  ======  =======  =====  ========  =====  ======  ==========================  ==============================
+Run    Commit    QUEUE_      Stage         WNS     TNS      Hold   Overflow  DRC    Cells   Area (um2)                  Record
+                 DEPTH
+=====  ========  ==========  ============  ======  =======  =====  ========  =====  ======  ==========================  ==============================
+T1     (2)       4           placement     -149    n/a      n/a    n/a       n/a    n/a     n/a                         trial_placement.rst
+T2     57ed0eb   5           placement     +9.2    0        -7.0   (1)       n/a    50,786  22,749 cells and macros     trial_placement.rst
+=====  ========  ==========  ============  ======  =======  =====  ========  =====  ======  ==========================  ==============================
+
+(1) Placement's congestion estimate: no global-route overflow once routing is
+allowed to exceed the adjusted capacity, with 7,969 gcells above the
+adjustment of 0.25. Every one of them still has free tracks.
+
+(2) An RTL version before the first commit, whose paths decided the change A1.
