@@ -18,25 +18,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.937, "target_ns": 0.937},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "smem_tb",
-    "files": ["tb/fakeram_256x128.sv", "tb/smem_ref.sv", "tb/smem_tb.sv"],
+    "files": [
+      "tb/fakeram_256x128.sv",
+      "tb/smem_ref.sv",
+      "tb/smem_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=conflicts",
+      "+test=swizzle",
+      "+test=transpose",
+      "+test=order",
+      "+test=backpressure",
+      "+test=port_hold",
+      "+test=apb",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=read_starve",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/smem_ref.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/smem_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/smem_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -25,7 +25,7 @@ R3        high      A read that loses arbitration twice returns     Bare latency
                     conflict a saturated stream never recovers.     throttled on the issue cycles owed ahead.       ready, model/smem_pipeline.m
 R4        medium    One window that counts reads and writes over    Separate read-only and write-only windows,      ``workload``
                     one issue slot can never reach 1000 for both.   latency from a mixed window.
-R5        medium    One return port held low stops every port and   Kept as a design choice and stated in the       ``holdlow``
+R5        medium    One return port held low stops every port and   Kept as a design choice and stated in the       ``port_hold``
                     every write after two tiles, which can          interface document and the integration notes.
                     deadlock a matrix unit that waits for its
                     store before taking fragments.
@@ -43,7 +43,7 @@ R8        high      With the write crossbar sliced into the         Both crossba
 R9        medium    Four 10 um channels and eight SRAMs leave the   Channels of 6 to 10 um, 10 um clear at each     checks/ floorplan check in CI, the placed
                     west edge covered by SRAM 0, so ``clk`` and     row end, ``clk`` just above the row, and the    picture
                     ``rst_n`` land on its obstruction.              hub over the full height.
-S1        medium    After one four-way conflict, a write on each    A refused read holds ``cpw_ready`` and          ``writelock``
+S1        medium    After one four-way conflict, a write on each    A refused read holds ``cpw_ready`` and          ``read_starve``
                     write port every cycle keeps three entries      ``tst_ready`` low until it is accepted.
                     queued, so ``req_ready`` never rises.
 A1        medium    Trial synthesis: the multiplicity computed      Bank ids and the same-bank matrix are computed  ``conflicts``, ``swizzle``, ``workload``

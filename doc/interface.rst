@@ -201,7 +201,8 @@ Every register lives in the core domain. An access to one of the four
 addresses crosses to the core and back over a four-phase request and
 acknowledge handshake and completes with wait states, about 4 to 8 ``pclk``
 cycles. An access to any other address completes without wait states, with
-``apb_pslverr`` high and ``apb_prdata`` zero. A write to ``CONFLICT_TILES`` or
+``apb_pslverr`` high and ``apb_prdata`` zero. An address whose bits [1:0] are
+not zero is unmapped. A write to ``CONFLICT_TILES`` or
 ``EXTRA_CYCLES`` crosses like any other access, completes with
 ``apb_pslverr`` high and changes nothing. A read of ``CLEAR`` returns 0
 without error. The slave starts an access in its setup phase, on
@@ -236,10 +237,12 @@ every ``qN_valid`` are low. A transfer accepted at the edge at which ``rst_n``
 is first seen low is discarded by the reset one edge later. Every tile
 accepted before the reset is either written or not, and every read not yet
 returned is lost, including a tile waiting on a return port. The stored rows
-keep their contents, except that rows of writes in flight are either old or
-new. After ``rst_n`` is seen
+keep their contents, except the rows of writes in flight. Such a row holds its
+old data or the write's data, and when several lanes of the write name it, the
+data of any one of them. After ``rst_n`` is seen
 high, the ports are ready from the next cycle, and a transfer offered in that
-first cycle is accepted. The core reset clears ``MODE`` and both counters.
+first cycle is accepted. A read offered through the reset does not count as
+refused. The core reset clears ``MODE`` and both counters.
 
 While the APB side is in reset, ``apb_pready`` is low and ``apb_pslverr`` low.
 ``presetn`` alone does not touch the core: the mode and counters keep their
@@ -252,7 +255,8 @@ normally.
 An APB access to a register while the core is in reset waits (``apb_pready``
 low) until the core leaves reset, and then completes against the reset
 values. A clear or mode write made that way acts on the core as it leaves
-reset.
+reset, and a mode write then holds every ready low for the cycles it takes to
+apply, as any mode write does.
 
 Scan
 ----
