@@ -85,6 +85,7 @@ $(PLACED_IMAGE): $(PNR_DIR)/picture.inputs
 	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/3_place.def IMAGE=$@ \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
+	convert $@ -resize 480x -colors 32 $(basename $@)_small.png
 
 picture: $(PLACED_IMAGE)
 
@@ -118,6 +119,22 @@ clean-pnr:
 	rm -rf $(PNR_DIR) $(TECH_DIR)
 
 .PHONY: tech floorplan pdn place picture check-floorplan check-floorplan-bad clean-pnr
+
+# BACK END
+include flow/backend.mk
+
+# OWN CHECKS
+include checks/checks.mk
+
+# SIGN-OFF
+# Rebuilds every stage that is out of date, then runs the whole sign-off and
+# the project's own checks. Both run even when the other fails.
+signoff: $(PNR_DIR)/6_final.gds
+	signoff run signoff/smem.toml -j 4; status=$$?; \
+	$(MAKE) check-own || status=1; \
+	exit $$status
+
+.PHONY: signoff
 
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off, the flow through placement, the early

@@ -41,7 +41,7 @@ set flop_pattern {DFFHQNx*}
 set scan_flop_prefix SDFH
 set sram_count 8
 set sram_channel 8.0                 ;# between the pin edges of a pair
-set sram_back_gap 0.0                ;# between the backs of neighbouring pairs
+set sram_back_gap 0.216              ;# between the backs of neighbouring pairs
 set row_end_clearance 10.0
 set macro_halo 2.0
 set sram_y_grid 2.16                 ;# rows (0.27) and M4 tracks (0.048) both land on it

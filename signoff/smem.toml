@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/smem.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+def = "build/pnr/7_eco.def"
+gds = "build/pnr/7_eco.gds"
 
 # MODES
 [[mode]]
@@ -27,3 +27,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# SEVEN-LAYER TECHNOLOGY
+# The flow derives these files from the installed platform without M8, M9 and
+# their vias, so the reduced stack is what sign-off judges.
+[platform]
+lef = ["build/tech/asap7_7m.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+gds = ["$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds", "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds", "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds"]
+
+[[corner]]
+name = "SS"
+rcx = "build/tech/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "build/tech/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "build/tech/rcx_patterns.rules"

@@ -1,0 +1,62 @@
+# CORNERS
+# Repair and reports time the slow and the fast corner together. The SRAM has
+# one view, which serves both.
+set corners {slow fast}
+set corner_tags {slow SS fast FF}
+set slow_liberty_files $liberty_files
+set fast_liberty_files [lmap path $liberty_files {string map {_SS_ _FF_} $path}]
+
+# PORT BUFFERS
+set port_buffer BUFx2_ASAP7_75t_L
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+# Small leaf clusters keep each leaf net short, so that detours in the
+# crowded hub add less skew after routing.
+set clock_cluster_size 20
+set clock_cluster_diameter 25        ;# um
+set sram_clock_lead 50               ;# ps ahead of the register mean, the SRAM's hold
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+
+# REPAIR AFTER THE TREE
+set setup_margin 10                  ;# ps
+set cts_hold_margin 4                ;# ps, the rest is left to the global routes
+set hold_margin 12                   ;# ps, at both corners
+set hold_buffer_pattern {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+
+# GLOBAL ROUTE
+# M1 is left to the cells. Clock trunks keep off M4, which the hub fills, and
+# detour less on M5 to M7. The adjustments stay small because only M6 crosses
+# the SRAM row sideways, and larger ones left the hub short of tracks.
+set route_layers M2-M7
+set clock_route_layers M5-M7
+set layer_adjustments {M2 0.15 M3 0.10 M4 0.05 M5 0.05 M6 0.0 M7 0.05}
+set antenna_margin 10
+set route_start_slack -20            ;# ps of setup at SS on global routes, below which detailed routing waits
+
+# DETAILED ROUTE
+set route_threads 8
+set route_iterations 64
+
+# FILL
+# Each threshold voltage has its own implant, so each gets fillers of its own.
+# The decap cells fill wide gaps with one instance where the plain fillers
+# would take up to twenty.
+set filler_cells {}
+foreach vt $vt_flavors {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+set netlist_removed_cells [concat $tap_master $filler_cells]
+
+# GDS
+set cell_gds_files [lmap vt $vt_flavors {file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds}]
+set gds_allow_empty {fakeram_.*}
+
+# ECO
+set eco_source 6_final
+set eco_setup_margin 5               ;# ps
+set eco_hold_margin 8                ;# ps
