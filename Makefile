@@ -87,7 +87,21 @@ $(PLACED_IMAGE): $(PNR_DIR)/picture.inputs
 	    || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 	convert $@ -resize 480x -colors 32 $(basename $@)_small.png
 
+ROUTED_IMAGE = doc/images/routed.png
+
+$(PNR_DIR)/picture_routed.inputs: $(PNR_DIR)/7_eco.gds always-check
+	$(call hash_inputs,flow/picture.tcl $(PNR_DIR)/7_eco.def)
+
+$(ROUTED_IMAGE): $(PNR_DIR)/picture_routed.inputs
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/7_eco.def IMAGE=$@ \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/picture_routed.log; exit 1; }
+	convert $@ -resize 480x -colors 32 $(basename $@)_small.png
+
 picture: $(PLACED_IMAGE)
+
+picture-routed: $(ROUTED_IMAGE)
 
 # FLOORPLAN CHECK
 # The check holds the placed design and the flow's settings to the floorplan
@@ -118,7 +132,7 @@ check-floorplan-bad: $(PNR_DIR)/3_place.odb
 clean-pnr:
 	rm -rf $(PNR_DIR) $(TECH_DIR)
 
-.PHONY: tech floorplan pdn place picture check-floorplan check-floorplan-bad clean-pnr
+.PHONY: tech floorplan pdn place picture picture-routed check-floorplan check-floorplan-bad clean-pnr
 
 # BACK END
 include flow/backend.mk

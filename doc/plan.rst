@@ -146,16 +146,22 @@ The outline is sized for 46% utilization at the floorplan with the SRAMs and
 scan flip-flops counted. The floorplan script reads the synthesized netlist,
 counts every ``DFFHQN`` at the area of the ``SDFH`` that replaces it, adds the
 eight SRAMs (16.72 x 84 um, 1,404.5 um2 each, 11,236 um2 together), and sets
-the core to a width of 1.2 times its height for that area. The figures of each
-run are in runs/.
+the core to a width of 1.2 times its height for that area. At ``QUEUE_DEPTH``
+5 the cells take 10,392 um2 with 19,819 scan flip-flops, so the core needs
+47,017 um2 and is 237.708 x 197.910 um. A margin of 0.54 um keeps the strap
+ends inside the die, which is 238.788 x 198.990 um (47,517 um2). This is
+larger than the plan's first estimate of 228 x 190 um, because the cells came
+out at 10,400 um2 against 8,700.
 
 SRAM row and channels
 ~~~~~~~~~~~~~~~~~~~~~
 
-The SRAMs sit in one row at mid-height, in four mirrored pairs. The left SRAM
+The SRAMs sit in one row at mid-height (y 58.32 to 142.32 um), in four
+mirrored pairs. The left SRAM
 of a pair is flipped (MY) and the right one is not (R0), so both pin edges face
-the channel between them. The row takes 8 x 16.72 = 133.8 um of SRAM and four
-channels of 8 um. The hub lies between the second and third pair at the centre
+the channel between them. The row takes 8 x 16.72 = 133.8 um of SRAM, four
+channels of 8.01 um, and 0.216 um between the backs of neighbouring pairs, which
+leaves a hub 51.3 um wide and 10.0 um clear at each end. The hub lies between the second and third pair at the centre
 of the die, over the full height between the rows of return registers. Both
 crossbars select in the hub, because M1 to M4 are blocked over the SRAMs and
 only M6 crosses the row sideways. A channel then carries only its two banks'
@@ -182,13 +188,13 @@ Interface         Edge   Layers       Pins
 ``pclk``, ``presetn``  east  M4       2
 ================  =====  ===========  ======================================
 
-The north edge is the tightest. With a die about 228 um wide, 213 um lie west
-of the keep-out, which is 4,437 M5 tracks at 48 nm and 3,328 M7 tracks at
-64 nm. The M5 straps take about 6% and the M7 straps up to 40%, leaving about
-4,170 and 2,000 free tracks. Two thirds of the 2,052 pins go on every third
-free M5 track (1,368 pins over about 4,100 tracks) and the rest on free M7
-tracks between straps (684). No pin is placed along the keep-out, so pins that
-would lie above it are not needed.
+The north edge is the tightest. With the die 238.8 um wide, 223.8 um lie west
+of the keep-out, which is 4,662 M5 tracks at 48 nm, and the edge has 3,731 M7
+tracks at 64 nm. The M5 straps take 13.3% and the M7 straps 34%, leaving about
+4,040 and 2,460 free tracks west of the keep-out. About two thirds of the
+2,052 pins go on every third free M5 track and the rest on free M7 tracks
+between straps. Over the keep-out, where M5 is blocked, the q1 pins use M7
+only. The floorplan run placed 1,306 north pins on M5 and 746 on M7.
 
 Vertical cuts through the SRAM row
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,9 +236,21 @@ Power grid
 The grid has M1 and M2 rails on the cell rows, M5 straps over the rows and the
 SRAMs (whose supply pins are M4 bars), M6 straps within 15% of the M6 tracks and
 M7 straps within 40% of the M7 tracks. It is fed at M7 points no more than 40
-um apart. The strap widths and pitches, and the track shares that they give,
-are printed by the grid script and recorded in runs/. A project script reports
-the shares on the routed database.
+um apart. The grid script gives these straps and shares:
+
+=====  ========  ==========  ===========  =====
+Layer  Width     Pair pitch  Track share  Limit
+=====  ========  ==========  ===========  =====
+M5     0.120 um  3.60 um     13.3%        none
+M6     0.544 um  10.80 um    13.1%        15%
+M7     0.544 um  4.00 um     33.8%        40%
+=====  ========  ==========  ===========  =====
+
+Each rail is fed at 72 block pins on its M7 straps, in 9 columns and 8 rows, at
+most 28.0 um apart across the straps and 24.9 um along them. The M5 pitch is
+closer than the first plan (5.4 um) because the drop estimate with 30 feed
+points and that pitch came to 20 to 23 mV. A project script reports the
+shares on the routed database.
 
 Static IR drop is judged at SS, where 2.5% of 0.63 V is 15.8 mV for each rail.
 Each SRAM is assumed to draw 3 mW (4.8 mA). The logic is estimated at 40 to
