@@ -153,7 +153,9 @@ cycle of its own.
 
 The owed issue cycles ``W`` are counted over the tiles held inside the block
 that will issue ahead of a read accepted now: each tile counts its largest
-same-bank lane count, less the cycles that it has already issued. Reads are
+same-bank lane count, less the cycles that it has already issued. An issue
+cycle counts as issued only once the edge that ends it has passed, so the tile
+issuing in the current cycle still counts that cycle. Reads are
 accepted while ``W`` is at most 3, which leaves at most 2 cycles above the
 empty-block latency.
 

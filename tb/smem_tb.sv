@@ -698,6 +698,26 @@ package smem_bench_pkg;
       return rows_grouped(sizes, mode, equal_rows, word_low, word_high);
     endfunction
 
+    // The lanes of the mask share one bank and every other lane has a bank of its own
+    function logic [87:0] rows_on_lanes(int mask, int mode);
+      int bank [8];
+      int row [8];
+      int other = 1;
+      for (int b = 0; b < 8; b++) bank[b] = b;
+      shuffle(bank);
+      for (int lane = 0; lane < 8; lane++) begin
+        int value = 8 * below(256);
+        int fold = bank_of(11'(value), mode);
+        if (mask[lane]) begin
+          row[lane] = value | (bank[0] ^ fold);
+        end else begin
+          row[lane] = value | (bank[other] ^ fold);
+          other++;
+        end
+      end
+      return pack_rows(row);
+    endfunction
+
     // APB MASTER
     bit apb_abort = 1'b0;
     bit apb_in_use = 1'b0;
@@ -1806,6 +1826,74 @@ package smem_bench_pkg;
         void'(send_read(n % 4 == 0 ? rows_degree(4, 0) : rows_free(0), below(4), below(2)));
       end
       check_counters();
+
+      // READS BEHIND CROWDED TILES IN THE PORT REGISTERS
+      // Every set of two to five lanes on one bank, for each source, so that the
+      // crowding of every lane combination decides the read's edge. A single
+      // degree-1 tile beside a tile of degree 2 or 3 brings the owed cycles to
+      // exactly 3 or 4.
+      wait_idle();
+      for (int source = 0; source < 3; source++) begin
+        int partner = source == CPW ? TST : CPW;
+        for (int mask = 0; mask < 256; mask++) begin
+          int lanes = $countones(mask);
+          if (lanes < 2 || lanes > 5) continue;
+          read_behind(source, rows_on_lanes(mask, 0));
+          if (lanes <= 3) read_behind(source, rows_on_lanes(mask, 0), partner, rows_free(0));
+        end
+      end
+      wait_idle();
+      check_counters();
+    endtask
+
+    // Edge, counted from the acceptance of tiles of summed degree into an empty
+    // block, at which a read offered from the next edge goes in. The tiles issue
+    // back to back at edges 2, 3 and so on, and an issue cycle counts as issued
+    // once its edge has passed, so the owed cycles before edge j are the summed
+    // degree less j - 2.
+    function int throttle_delay(int total);
+      for (int edge_count = 1; edge_count < 16; edge_count++) begin
+        int owed = total - (edge_count > 2 ? edge_count - 2 : 0);
+        if (owed <= 3) return edge_count;
+      end
+      return -1;
+    endfunction
+
+    function tile_request offer_tile(int source, logic [87:0] rows, longint at);
+      if (source == REQ) return send_read(rows, below(4), below(2), 0, at);
+      return send_write(source, rows, random_tile(), 0, at);
+    endfunction
+
+    // One or two tiles go into an empty block at one edge and a conflict-free read
+    // follows from the next edge
+    task read_behind(int first_source, logic [87:0] first_rows, int second_source = -1,
+                     logic [87:0] second_rows = '0);
+      tile_request first;
+      tile_request second;
+      tile_request read;
+      longint at;
+      int total;
+      int expected;
+      string tiles;
+      at = cycle + 2;
+      first = offer_tile(first_source, first_rows, at);
+      total = degree_of(first_rows, 0);
+      tiles = $sformatf("degree %0d from source %0d", total, first_source);
+      if (second_source >= 0) begin
+        second = offer_tile(second_source, second_rows, at);
+        total += degree_of(second_rows, 0);
+        tiles = $sformatf("%s and degree %0d from source %0d", tiles, degree_of(second_rows, 0), second_source);
+      end
+      read = send_read(rows_free(0), below(4), below(2), 0, at + 1);
+      wait_returned(read, 200);
+      expected = throttle_delay(total);
+      if (first.accepted != at || (second != null && second.accepted != at))
+        fail($sformatf("tiles of %s offered at %0d into an empty block not accepted at once", tiles, at));
+      if (read.accepted - at != expected)
+        fail($sformatf("read behind tiles of %s (rows %h) accepted %0d edges after them, not %0d", tiles, first_rows,
+                       read.accepted - at, expected));
+      if (read.read.returned - read.accepted > 8)
+        fail($sformatf("read behind tiles of %s returned after %0d cycles", tiles, read.read.returned - read.accepted));
     endtask
 
     task test_random();
