@@ -46,3 +46,26 @@ rcx = "build/tech/rcx_patterns.rules"
 [[corner]]
 name = "FF"
 rcx = "build/tech/rcx_patterns.rules"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pwdata"]
+reason = "the APB slave starts an access in its setup phase on psel and registers every response, so penable adds nothing; only MODE and CLEAR take write data, in bits 1 and 0"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.ack"]
+reason = "levels of the four-phase register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_index", "u_regs.request_write", "u_regs.request_data"]
+reason = "held stable by the APB side from before the request rises until the acknowledge falls, and read by the core only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_data"]
+to = ["u_regs.read_data"]
+reason = "loaded by the core before it raises the acknowledge and held until the request falls, and captured by the APB side on the synchronized acknowledge"
