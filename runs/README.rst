@@ -12,7 +12,12 @@ Run    Commit    QUEUE_      Stage         WNS     TNS      Hold   Overflow  DRC
 =====  ========  ==========  ============  ======  =======  =====  ========  =====  ======  ==========================  ==============================
 T1     (2)       4           placement     -149    n/a      n/a    n/a       n/a    n/a     n/a                         trial_placement.rst
 T2     57ed0eb   5           placement     +9.2    0        -7.0   (1)       n/a    50,786  22,749 cells and macros     trial_placement.rst
+F1     1e28ba7   5           ECO, GDS      +30.7   0        +10.0  0         0      90,576  25,034 cells and macros     first_full_pass.rst
 =====  ========  ==========  ============  ======  =======  =====  ========  =====  ======  ==========================  ==============================
+
+Run F1 gives the sign-off's worst setup (func, SS) and hold (FF). Its DRC count
+is the router's checker after the ECO route. Cells are logic cells after
+layout, without taps and fill.
 
 (1) Placement's congestion estimate: no global-route overflow once routing is
 allowed to exceed the adjusted capacity, with 7,969 gcells above the
