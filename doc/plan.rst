@@ -127,6 +127,13 @@ O to port                       450    120 ps inside, 375 ps outside
 The estimates all leave more than 400 ps, the issue stage and the stall being
 the longest. Placed and routed figures are in runs/.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 93fb3f6 (``QUEUE_DEPTH`` 5). Later changes of the
+RTL follow the ECO rules of the requirements. The outline that the floorplan
+derives from 46% utilization is 238.788 x 198.990 um (47,517 um2).
+
 Size
 ----
 

@@ -34,6 +34,7 @@ control mutants caught, every RTL line covered).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
+| Core clock, setup after placement | WNS no worse than -47 ps at SS | +9.2 ps, TNS 0 | T2, 57ed0eb |
 | Core clock, setup | 937 ps at SS, 5% OCV, 30 ps uncertainty | +30.7 ps (func, SS) | F1, sign-off |
 | Hold | at SS, TT and FF, 8 ps uncertainty | +10.0 ps (FF) | F1, sign-off |
 | Slack in both modes, three corners | no negative slack | 36 of 36 items pass | F1, sign-off |
