@@ -66,6 +66,14 @@ were committed (``build/signoff/smem``):
     PASS  slack        36 of 36 items passed, 1590 s
     PASS  bench        16 of 16 items passed, 1634 s
     PASS  power        4 of 4 items passed, 3017 s
+    PASS  routing      6 of 6 items passed, 3815 s
+    PASS  ir           2 of 2 items passed, 4025 s
+
+The static drop at the workload's power, fed at the 72 M7 block pins of each
+rail, is an estimate that rests on the assumed 3 mW for each SRAM::
+
+    VDD  Worstcase IR drop: 9.80e-03 V   Percentage drop  : 1.56 %
+    VSS  Worstcase IR drop: 9.53e-03 V   Percentage drop  : 1.51 %
 
 The worst slacks read from its reports (``timing/MODE/CORNER``), in ps:
 
@@ -98,8 +106,7 @@ the bench of 60f2e07 passes::
     PASS  coverage     3 of 3 items passed, 182 s
     PASS  crossings    5 of 5 items passed, 195 s
 
-Not finished when the results were committed: drc (36 of its windows had
-run), ir, routing, clocks, sdc, constrained, exceptions, gatesim, mutants,
+Not finished when the results were committed: drc, clocks, sdc, constrained, exceptions, gatesim, mutants,
 goals and record. The timing audit behind sdc, constrained, exceptions and
 clocks took over 30 minutes for each mode and corner on one thread. So F1 has
 no verdict, and the block is not signed off. The CI run of commit 85a6615

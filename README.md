@@ -21,11 +21,12 @@ The design is **not signed off**. The full-size block is routed to a GDS on the
 seven-layer stack, and the first whole sign-off run (F1) passed every check
 that finished in this session: design, bench, size, placement, grid, macros,
 LVS, equivalence to the synthesized netlist and to the RTL, parasitics,
-corners, electrical, slack in both modes at SS, TT and FF, and power. Its
+corners, electrical, slack in both modes at SS, TT and FF, power, routing
+and IR drop. Its
 structure, crossings and coverage items failed on configuration entries that
 were missing (unread APB inputs, the register crossings) and on a bench edit
 made during the run, and pass in a separate run of those three checks with
-the committed configuration and bench. DRC, IR drop, routing, clocks, sdc,
+the committed configuration and bench. DRC, clocks, sdc,
 constrained, exceptions, gate simulation, mutants, goals and record had not
 finished when these results were committed, so no verdict exists yet. The
 sign-off's timing audit was the slowest step, at over 30 minutes for each mode
@@ -50,7 +51,7 @@ control mutants caught, every RTL line covered).
 | M7 feed points | at most 40 um apart | 28.0 um across, 24.9 um along | F1, `make check-feeds` |
 | Shapes on M8, M9, V7, V8 in the GDS | none | none | F1, `make check-upper-layers` |
 | SLVT share | at most 35% of cells | 2.7% of 93,173 cells | F1, `make check-vt` |
-| Static IR drop (estimate, 3 mW per SRAM) | at most 2.5% per rail | not finished in F1 | F1, sign-off |
+| Static IR drop (estimate, 3 mW per SRAM) | at most 2.5% per rail | VDD 9.8 mV (1.56%), VSS 9.5 mV (1.51%) | F1, sign-off | F1, sign-off |
 | Scan | 16 chains on `clk`, one on `pclk` | 16 x 1,236 and 43, shift simulation passes | F1, `make check-scan` |
 
 F1 is the first full pass, with the flow and sign-off configuration of
