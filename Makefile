@@ -140,6 +140,9 @@ include flow/backend.mk
 # OWN CHECKS
 include checks/checks.mk
 
+# PROTOCOL MODELS
+include model/model.mk
+
 # SIGN-OFF
 # Rebuilds every stage that is out of date, then runs the whole sign-off and
 # the project's own checks. Both run even when the other fails.
