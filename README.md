@@ -84,7 +84,8 @@ um (47,517 um2).
 
 The flow needs the installed ASAP7 platform (`$FLOW_HOME/platforms/asap7`),
 OpenROAD, KLayout, Verilator, ImageMagick for the small pictures, and the
-`signoff` command, which is the project's sign-off. The four tools of
+`signoff` command, which is the project's sign-off. `make model` needs Debian's
+`rumur` package, which CI does not install because the models run outside CI. The four tools of
 synthesis, layout, simulation and equivalence, and which step each runs, are
 described in [tools/README.rst](tools/README.rst).
 
