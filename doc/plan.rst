@@ -60,7 +60,8 @@ so a lane's collision flag is an AND-OR over at most seven lower lanes, the
 grant is the pending mask without the flagged lanes, and the mask loses the
 granted lanes. A tile whose worst bank is shared by ``k`` lanes issues in
 ``k`` cycles. This is the collision flag per output with fixed input priority
-of the reference router paper (section 2.2.2, contention handling), with lane
+of the reference paper on a demonstration NoC-based SoC with a 4x4 mesh
+(section 2.2.2, contention handling), with lane
 0 as the highest priority. Its mesh and packet format do not apply.
 
 Stall and replay
