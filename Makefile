@@ -76,6 +76,10 @@ $(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_place.inputs
 
 place: $(PNR_DIR)/3_place.odb
 
+# The DEF and the netlist without taps come with the placed database.
+$(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb
+	@test -f $@
+
 # PICTURE
 $(PNR_DIR)/picture.inputs: $(PNR_DIR)/3_place.odb always-check
 	$(call hash_inputs,flow/picture.tcl $(PNR_DIR)/3_place.def)
