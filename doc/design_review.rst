@@ -36,7 +36,7 @@ R6        high      A reset input that falls just before an edge    Each domain 
 R7        medium    A swizzle mode change with a write queued       A new mode is applied only with the block       ``swizzle``, model/smem_messages.m
                     sends a later read of the same row to another   empty, every ready held low meanwhile.
                     bank.
-R8        high      With the write crossbar sliced into the         Both crossbars select in the hub, a channel     runs/trial_placement.rst (congestion per cut of
+R8        high      With the write crossbar sliced into the         Both crossbars select in the hub, a channel     the trial placement record in runs/ (congestion per cut of
                     channels, every channel needs all eight rows    carries only its two banks' nets, and the plan  first placed design)
                     and the cut through SRAM 3 needs 146% of the    gives a track budget for each cut.
                     M6 tracks over the macro.

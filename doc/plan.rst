@@ -7,7 +7,7 @@ engine and the matrix units' tile stores, and returning read tiles to four
 matrix-unit quadrants. It runs at 937 ps (1.067 GHz) on ASAP7 with M8 and M9
 removed, so signals and the power grid share M1 to M7. It is placed flat as
 one level. The behaviour at the ports is specified in the interface document
-(doc/interface.rst). This note gives the pipeline, the floorplan, the clocks
+(the interface document). This note gives the pipeline, the floorplan, the clocks
 and power, and the budgets behind them.
 
 Pipeline
@@ -302,5 +302,5 @@ Verification
 
 - The interface document and the reference model (tb/smem_ref.sv) come before
   the RTL, and the testbench is written from the interface document.
-- The ordering and replay rules are model-checked in Murphi (doc/models.rst).
+- The ordering and replay rules are model-checked in Murphi, as the protocol models note describes.
 - Sign-off is the installed ``signoff`` command, configured in signoff/.
