@@ -6,8 +6,8 @@ banks of one ``fakeram_256x128`` each, fed by a tile read port, the async copy
 engine and the matrix units' tile stores, and returning read tiles to four
 matrix-unit quadrants. It runs at 937 ps (1.067 GHz) on ASAP7 with M8 and M9
 removed, so signals and the power grid share M1 to M7. It is placed flat as
-one level. The behaviour at the ports is specified in the interface document
-(the interface document). This note gives the pipeline, the floorplan, the clocks
+one level. The behaviour at the ports is specified in the interface document.
+This note gives the pipeline, the floorplan, the clocks
 and power, and the budgets behind them.
 
 Pipeline
