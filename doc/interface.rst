@@ -91,10 +91,10 @@ Mode    ``f``       Tiles without conflicts
 3       ``r[7:5]``  rows 512 bytes apart
 ======  ==========  ==================================
 
-The mapping is one to one within each mode, so a row written and read back
-under one mode returns its data, unless rows were written under another mode
-in between. Those can land in the same bank word. Rows written under one mode
-and read under another return unspecified data.
+The mapping is one to one within each mode, so a read returns the data of the
+last write to its row if the mode has not changed since that write. After a
+change of mode every row reads back unspecified until it is written again,
+because rows written under another mode can land in the same bank word.
 
 Two lanes of one tile are in conflict when their rows map to the same bank.
 The tile then takes as many issue cycles as the largest number of its lanes
@@ -155,14 +155,17 @@ The owed issue cycles ``W`` are counted over the tiles held inside the block
 that will issue ahead of a read accepted now: each tile counts its largest
 same-bank lane count, less the cycles that it has already issued. An issue
 cycle counts as issued only once the edge that ends it has passed, so the tile
-issuing in the current cycle still counts that cycle. Reads are
+issuing in the current cycle still counts that cycle. The tiles counted are
+those in the port registers, one that moves into the queue at that edge
+included, and those in the request queue. Tiles accepted at the same edge as
+the read are behind it and do not count. Reads are
 accepted while ``W`` is at most 3, which leaves at most 2 cycles above the
 empty-block latency.
 
 Writes are limited only by space in the block. To keep writes from shutting
 reads out, a read that is refused (``req_valid`` high and ``req_ready`` low at
 an edge) holds ``cpw_ready`` and ``tst_ready`` low from the next cycle until
-the read is accepted or ``req_valid`` falls.
+the read is accepted.
 
 Return ports and backpressure
 -----------------------------
@@ -217,7 +220,8 @@ effect at the edge at which a tile starts to issue wins, so that tile is
 counted before the clear and lost. A counter read returns the value at the
 first ``clk`` edge at which the core sees the request.
 
-A write to ``MODE`` takes effect only when no tile is waiting to issue. From
+A write to ``MODE`` takes effect only when the port registers and the request
+queue are empty. From
 the cycle after the core sees the write until the mode is applied, every source
 port holds its ready low, for at least one cycle even when the block is empty.
 Tiles that have started to issue carry their bank numbers with them, so the

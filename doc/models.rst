@@ -141,8 +141,8 @@ the depth of 2 shows every case of the design's 5 that bears on latency.
 Results
 -------
 
-The figures are from ``make model`` with 4 threads, on a machine shared with
-other jobs.
+The figures are from ``make model`` with 4 threads, on a machine that was
+running other jobs.
 
 =================  ==========  ===========  ===========  ==========  =======
 Model              States      Rules fired  State size   Memory      Time
@@ -151,8 +151,8 @@ smem_messages.m    9,854,496   23,070,696   171 bits     0.6 GB      82 s
 smem_pipeline.m    633,820     9,180,022    377 bits     0.1 GB      110 s
 =================  ==========  ===========  ===========  ==========  =======
 
-Neither model finds an error. Generating and compiling the checkers adds
-about half a minute to the whole target.
+Neither model finds an error. Generating and compiling the two checkers
+takes under a minute more.
 
 Two more figures come from a separate run of the pipeline model in which every
 state is followed, edge by edge with every ready high, until the refused read
@@ -169,10 +169,11 @@ Latency and the read throttle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - With ``W`` at most 3 the bound of 8 cycles holds and is reached (case
-  pipeline_latency_limit_7 fails). With ``W`` at most 4 a read takes 9 cycles
-  (pipeline_owed_limit_4): a conflicted read and a conflicted store are
-  accepted at one edge, and a conflict-free read follows at the next edge
-  with 4 cycles owed ahead of it.
+  pipeline_latency_limit_7 fails). Into an idle block, a conflicted copy and
+  a conflict-free store accepted at one edge leave 3 cycles owed, and a
+  conflict-free read accepted at the next edge is taken 8 cycles later. With
+  both writes conflicted 4 cycles are owed, and a read let in then would take
+  9 (pipeline_owed_limit_4).
 - The bound needs every ready high only from the edge at which the read is
   accepted. Tiles left in O and the skid register by an earlier low ready
   leave one per cycle once ready is high and do not delay the read past 8.
@@ -216,19 +217,18 @@ Mode change
   three tiles inside, and 173 million states with four before the run was
   stopped at 25 minutes, a few states short of its end. We keep the drain as
   specified, since it costs only its own cycles.
-- If the ids were formed on the way into the queue, as the plan first had
-  them, a drain that waits only for the queue returns wrong data (review case
+- If the ids were formed on the way into the queue, as before review row A1,
+  a drain that waits only for the queue returns wrong data (review case
   R7, messages_ids_from_live_mode). A drain that also waits for the port
   registers passes.
-- The interface document says that a row written and read back under one
-  mode always returns its data. That fails once the mode has changed in
-  between, because a write under the other mode can land on the same word
-  (messages_mode_rule_as_written). With the real map: under mode 0 write row
+- The interface document (section Addressing and banks) says that a row
+  written and read back under one mode always returns its data. That fails
+  once the mode has changed in between, because a write under the other mode
+  can land on the same word (messages_mode_rule_as_written). With the real map: under mode 0 write row
   8 (bank 0, word 1), change to mode 1, write row 9, which mode 1 also places
   in bank 0 at word 1, change back to mode 0, and a read of row 8 returns row
-  9's data.
-  The model's reference treats every row as unspecified from a change of mode
-  until it is written again.
+  9's data. The model's reference treats every row as unspecified from a
+  change of mode until it is written again.
 
 Bad cases
 ~~~~~~~~~
@@ -246,12 +246,14 @@ messages_tie_to_later_source               read returns the wrong data
 pipeline_arbiter_by_priority               read in the SRAM sees the data it expects
 pipeline_empty_latency_5                   read into an empty block not at the bare latency
 pipeline_latency_limit_7                   read over its latency bound
-pipeline_no_replay                         SRAM latch holds the access its tag names, or progress
+pipeline_no_replay                         SRAM latch holds the access its tag names, or every
+                                           edge with ready high moves the block on
 pipeline_owed_limit_4                      read over its latency bound
-pipeline_tags_move_under_stall             SRAM latch holds the access its tag names, or progress
+pipeline_tags_move_under_stall             SRAM latch holds the access its tag names, or every
+                                           edge with ready high moves the block on
 pipeline_writes_pass_refused_read          every edge with ready high moves the block on
 =========================================  ======================================================
 
 The two cases with a choice fail on whichever check a thread reaches first.
-``make model-bad`` takes about 11 minutes, most of it in pipeline_owed_limit_4,
-whose failing read lies deep in the state space.
+``make model-bad`` takes about 12 minutes, most of it in
+pipeline_owed_limit_4, whose failing read lies deep in the state space.
