@@ -68,6 +68,7 @@ were committed (``build/signoff/smem``):
     PASS  power        4 of 4 items passed, 3017 s
     PASS  routing      6 of 6 items passed, 3815 s
     PASS  ir           2 of 2 items passed, 4025 s
+    PASS  gatesim      24 of 24 items passed, 5484 s
 
 The static drop at the workload's power, fed at the 72 M7 block pins of each
 rail, is an estimate that rests on the assumed 3 mW for each SRAM::

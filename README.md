@@ -21,13 +21,13 @@ The design is **not signed off**. The full-size block is routed to a GDS on the
 seven-layer stack, and the first whole sign-off run (F1) passed every check
 that finished in this session: design, bench, size, placement, grid, macros,
 LVS, equivalence to the synthesized netlist and to the RTL, parasitics,
-corners, electrical, slack in both modes at SS, TT and FF, power, routing
-and IR drop. Its
+corners, electrical, slack in both modes at SS, TT and FF, power, routing,
+IR drop and gate simulation of the synthesized and final netlists. Its
 structure, crossings and coverage items failed on configuration entries that
 were missing (unread APB inputs, the register crossings) and on a bench edit
 made during the run, and pass in a separate run of those three checks with
 the committed configuration and bench. DRC, clocks, sdc,
-constrained, exceptions, gate simulation, mutants, goals and record had not
+constrained, exceptions, mutants, goals and record had not
 finished when these results were committed, so no verdict exists yet. The
 sign-off's timing audit was the slowest step, at over 30 minutes for each mode
 and corner. The mutants and coverage checks pass in CI (29 of 30 and 18 of 20
