@@ -107,7 +107,7 @@ the bench of 60f2e07 passes::
     PASS  coverage     3 of 3 items passed, 182 s
     PASS  crossings    5 of 5 items passed, 195 s
 
-Not finished when the results were committed: drc, clocks, sdc, constrained, exceptions, gatesim, mutants,
+Not finished when the results were committed: drc, clocks, sdc, constrained, exceptions, mutants,
 goals and record. The timing audit behind sdc, constrained, exceptions and
 clocks took over 30 minutes for each mode and corner on one thread. So F1 has
 no verdict, and the block is not signed off. The CI run of commit 85a6615
