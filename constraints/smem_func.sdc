@@ -29,10 +29,11 @@ set_load 5 [all_outputs]
 
 # PORT BUDGETS
 # Budgets count from the mean clock arrival at the registers. Before the clock tree is built
-# at_mean_arrival gives the bare clock, and after it a reference pin.
+# this is the bare clock, and after it the pin of an ungated register nearest the mean.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set apb [at_mean_arrival pclk]
+source [file join [file dirname [info script]] clock_reference.tcl]
+set core [at_ungated_mean_arrival clk]
+set apb [at_ungated_mean_arrival pclk]
 
 # RESETS
 set_input_delay {*}$core -max 420 [get_ports rst_n]

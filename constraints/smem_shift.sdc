@@ -27,8 +27,9 @@ set_load 5 [all_outputs]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set apb [at_mean_arrival pclk]
+source [file join [file dirname [info script]] clock_reference.tcl]
+set core [at_ungated_mean_arrival clk]
+set apb [at_ungated_mean_arrival pclk]
 
 # CORE PORTS
 set core_inputs [get_ports {rst_n req_valid req_row req_quadrant req_transpose cpw_valid cpw_row cpw_data tst_valid tst_row tst_data q*_ready scan_en scan_in[15:0]}]

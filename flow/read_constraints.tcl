@@ -1,7 +1,11 @@
 # Reads the SDC. Each pattern of every object query in it is asked on its own,
-# so that a name that matches nothing fails the step.
+# so that a name that matches nothing fails the step. A query with -quiet may
+# come back empty.
 set empty_queries {}
 proc checked_query {command args} {
+    if {"-quiet" in $args} {
+        return [uplevel 1 [list sdc_$command {*}$args]]
+    }
     set options {}
     set patterns {}
     set whole 0
