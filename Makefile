@@ -41,7 +41,8 @@ $(TECH_DIR)/asap7_7m.lef: $(TECH_DIR)/inputs.sha256
 tech: $(TECH_DIR)/asap7_7m.lef
 
 # FLOORPLAN, SCAN FLOPS
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/read_constraints.tcl flow/settings.tcl $(NETLIST) $(FUNC_SDC) $(TECH_OUTPUTS)
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/read_constraints.tcl flow/settings.tcl $(NETLIST) $(FUNC_SDC) \
+    constraints/clock_reference.tcl $(TECH_OUTPUTS)
 
 $(PNR_DIR)/1_floorplan.inputs: $(NETLIST) $(TECH_DIR)/asap7_7m.lef always-check
 	$(call hash_inputs,$(FLOORPLAN_INPUTS))
@@ -65,7 +66,8 @@ $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/2_pdn.inputs
 pdn: $(PNR_DIR)/2_pdn.odb
 
 # PLACEMENT, SCAN CHAINS
-PLACE_INPUTS = flow/place.tcl flow/scan.tcl flow/read_constraints.tcl flow/settings.tcl $(FUNC_SDC) $(PNR_DIR)/2_pdn.odb $(TECH_OUTPUTS)
+PLACE_INPUTS = flow/place.tcl flow/scan.tcl flow/read_constraints.tcl flow/settings.tcl $(FUNC_SDC) \
+    constraints/clock_reference.tcl $(PNR_DIR)/2_pdn.odb $(TECH_OUTPUTS)
 
 $(PNR_DIR)/3_place.inputs: $(PNR_DIR)/2_pdn.odb always-check
 	$(call hash_inputs,$(PLACE_INPUTS))
@@ -140,6 +142,7 @@ clean-pnr:
 
 # BACK END
 include flow/backend.mk
+include flow/views.mk
 
 # OWN CHECKS
 include checks/checks.mk
@@ -150,8 +153,11 @@ include model/model.mk
 # SIGN-OFF
 # Rebuilds every stage that is out of date, then runs the whole sign-off and
 # the project's own checks. Both run even when the other fails.
-signoff: $(PNR_DIR)/6_final.gds
-	signoff run signoff/smem.toml -j 4; status=$$?; \
+# The run's time and peak memory go to build/signoff.time.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
+signoff: $(PNR_DIR)/7_eco.gds
+	/usr/bin/time -v -o $(BUILD)/signoff.time signoff run signoff/smem.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) check-own || status=1; \
 	exit $$status
 

@@ -19,6 +19,31 @@ proc um {value} {
     return [expr {double($value) / $::dbu}]
 }
 
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a short tree of their own. They are
+# taken off the clock and hung on the register tree afterwards.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        [$inst findITerm clk] disconnect
+        lappend srams $inst
+    }
+}
+
+# CLOCK TREE
+# Limits on skew and slew are the tree builder's own options, given by the
+# make flow.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$::env(CTS_ARGS)
+estimate_parasitics -placement
+report_cts
+
+# SCAN CHAINS AGAIN
+# The chains are stitched again along the leaves of the tree, so that
+# neighbours in a chain share their leaf buffer. Buffers of the first
+# stitch are dropped with it.
+source flow/scan.tcl
+
 # PORT BUFFERS
 # Every switching port gets a buffer of its own. The clock ports are left to
 # the tree.
@@ -41,25 +66,8 @@ puts "port buffers: [llength $port_buffers] kept"
 estimate_parasitics -placement
 repair_design
 detailed_placement
-
-# SRAM CLOCK PINS
-# The tree builder would give the SRAMs a short tree of their own. They are
-# taken off the clock and hung on the register tree afterwards.
-set srams {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $sram_master} {
-        [$inst findITerm clk] disconnect
-        lappend srams $inst
-    }
-}
-
-# CLOCK TREE
-# Limits on skew and slew are the tree builder's own options, given by the
-# make flow.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$::env(CTS_ARGS)
 estimate_parasitics -placement
-report_cts
+
 
 # CONSTRAINTS AFTER THE TREE
 read_layout_constraints 1
@@ -170,15 +178,7 @@ repair_timing -setup -setup_margin $setup_margin
 report_corners "setup repair"
 unset_dont_use $hold_buffer_pattern
 
-# Ends that miss hold, by pin, to tell shift paths from functional ones.
-set hold_ends [dict create]
-with_output_to_variable text {report_checks -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -format end}
-foreach line [split $text "\n"] {
-    if {[regexp {^\S+/(\w+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line -> pin_name]} {
-        dict incr hold_ends $pin_name
-    }
-}
-puts "hold: ends that miss before repair, by pin: $hold_ends"
+source flow/hold_report.tcl
 
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement

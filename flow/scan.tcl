@@ -114,34 +114,76 @@ proc bad_end {inst} {
 }
 
 # ORDER
-# Flops are taken in bands of the serpentine order (west to east, then back)
-# and cut into chains of equal length.
-proc sort_serpentine {insts} {
+# Flops are grouped by the net at their clock pin: a clock gate's output
+# before the tree, a leaf of the tree after it. Neighbours in a chain then
+# share their clock branch, so a scan link sees almost no skew and no
+# derate on an uncommon clock path. Groups follow the serpentine order of
+# their centres (west to east, then back), and so do the flops inside each.
+proc serpentine_key {x y band} {
+    set row [expr {int($y / ($band * $::dbu))}]
+    return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
+
+proc sort_serpentine {insts band} {
     set keyed {}
     foreach inst $insts {
         lassign [$inst getLocation] x y
-        set band [expr {int($y / ($::chain_band * $::dbu))}]
-        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+        lappend keyed [list {*}[serpentine_key $x $y $band] $inst]
     }
     set keyed [lsort -integer -index 1 $keyed]
     set keyed [lsort -integer -index 0 $keyed]
     return [lmap item $keyed {lindex $item 2}]
 }
 
+proc order_by_clock_group {insts} {
+    set groups [dict create]
+    foreach inst $insts {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set keyed {}
+    dict for {net members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $members]
+        lappend keyed [list {*}[serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $::group_band] $members]
+    }
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    set ordered {}
+    foreach item $keyed {
+        lappend ordered {*}[sort_serpentine [lindex $item 2] $::chain_band]
+    }
+    puts "scan: [dict size $groups] clock groups among [llength $insts] flops"
+    return $ordered
+}
+
 set chains {}
-set ordered [sort_serpentine [dict get $flops $core_clock]]
+set ordered [order_by_clock_group [dict get $flops $core_clock]]
 set total [llength $ordered]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * $total / $core_chains}]
     set last [expr {($chain + 1) * $total / $core_chains - 1}]
     lappend chains [list $core_clock [lrange $ordered $first $last]]
 }
-lappend chains [list $apb_clock [sort_serpentine [dict get $flops $apb_clock]]]
+lappend chains [list $apb_clock [order_by_clock_group [dict get $flops $apb_clock]]]
 
 # STITCH
+# Outputs of an earlier stitch are freed first, so that no chain end looks
+# as if it already drove a port.
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    set out_term [$block findBTerm "$scan_out_port\[$index\]"]
+    if {$out_term ne "NULL" && [$out_term getNet] ne "NULL"} {
+        $out_term disconnect
+    }
+}
+
 # Each SI takes the QN of the flop before it. SDFH has only QN, so every
 # stage of a chain inverts.
-set tie_nets {}
 # The chain list names flops as the netlist does, without the DEF's escapes.
 set chain_file [open $pnr_dir/scan_chains.txt w]
 set index 0
@@ -174,37 +216,44 @@ foreach chain $chains {
         set previous [[$inst findITerm QN] getNet]
         puts $chain_file [string map {\\ {}} [$inst getName]]
     }
-    set old [$out_term getNet]
-    if {$old ne "NULL"} {
-        $out_term disconnect
-        lappend tie_nets $old
-    }
     $out_term connect $previous
     puts [format "scan: chain %2d on %-4s %5d flops" $index $clock [llength $members]]
     incr index
 }
 close $chain_file
 
-# The scan outputs were tied low in the netlist: drop the ties now unused.
-foreach net [lsort -unique $tie_nets] {
-    if {[llength [$net getBTerms]] > 0} {
-        continue
-    }
-    set loads 0
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend drivers [$iterm getInst]
-        } else {
-            incr loads
+# LEFTOVERS
+# The scan outputs were tied low in the netlist, and a second stitch leaves
+# the buffers of the first one driving nothing. Both are removed.
+set removed 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(TIE|BUF|INV|HB)} $master] || [$inst isDoNotTouch]} {
+            continue
         }
-    }
-    if {$loads == 0} {
-        foreach driver $drivers {
-            if {[string match TIE* [[$driver getMaster] getName]]} {
-                odb::dbInst_destroy $driver
+        set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        if {[llength $outputs] != 1} {
+            continue
+        }
+        set net [[lindex $outputs 0] getNet]
+        if {$net ne "NULL"} {
+            if {[llength [$net getBTerms]] > 0 || [$net isSpecial]} {
+                continue
+            }
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {[llength $loads] > 0} {
+                continue
             }
         }
-        odb::dbNet_destroy $net
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+        set changed 1
     }
 }
+puts "scan: $removed unused ties and buffers removed"

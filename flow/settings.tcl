@@ -90,6 +90,7 @@ set core_chains 16
 set apb_clock pclk
 set sync_first_stage {*_sync.meta*}  ;# name of a synchronizer's first flop, besides the structural test
 set chain_band 5.4                   ;# height of one serpentine band in the stitch order
+set group_band 10.8                  ;# the same for the centres of clock groups
 
 # PLACEMENT
 set min_routing_layer M2
