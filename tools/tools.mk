@@ -47,7 +47,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 # The netlist follows the content of its inputs, not their dates.
 $(SYNTH_DIR)/inputs.sha256: always-check
 	@mkdir -p $(@D)
-	@{ sha256sum tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) /opt/signoff/sdc.tcl; \
+	@{ sha256sum tools/synth.tcl $(SYNTH_SDC) constraints/clock_reference.tcl $(RTL_FILES) /opt/signoff/sdc.tcl; \
 	   echo "top $(DESIGN_TOP) QUEUE_DEPTH $(QUEUE_DEPTH)"; \
 	   echo $(SYNTH_LIBS); \
 	   $(SYNTH_CMD) --version; } > $@.new
