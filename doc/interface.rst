@@ -5,8 +5,9 @@ The block ``smem`` is the 32 KB tile shared memory of one compute unit. It
 takes 8x8 tiles of 16-bit elements from three sources, stores them as 16-byte
 rows in eight single-port banks, and returns read tiles to one of four
 matrix-unit quadrants as 32 lane fragments of 32 bits, in plain or transposed
-order. Everything below is seen at the ports and registers. The internal
-pipeline and floorplan are in the plan.
+order. Everything below is seen at the ports and registers, apart from the
+rule for SRAM enables, which sets the idle power. The internal pipeline and
+floorplan are in the plan.
 
 Clocks and resets
 -----------------
@@ -68,8 +69,10 @@ Every ``req_``, ``cpw_``, ``tst_`` and ``qN_`` port uses valid/ready
 handshakes. A transfer takes place at a rising edge of ``clk`` at which both
 valid and ready are high. A source must hold valid and its payload stable from
 the cycle in which it raises valid until the transfer. The block does the same
-on its return ports. Ready may rise and fall freely while valid is low, and
-the block never makes its own ready depend on the valid of the same port in
+on its return ports. While valid is low the payload is undefined and may change
+in any cycle, on the return ports as on the inputs, because a sink samples the
+payload only at a transfer. Ready may rise and fall freely while valid is low,
+and the block never makes its own ready depend on the valid of the same port in
 the same cycle.
 
 Scan chains 0 to 15 are on ``clk`` and chain 16 on ``pclk``. In the RTL the
@@ -95,6 +98,12 @@ The mapping is one to one within each mode, so a read returns the data of the
 last write to its row if the mode has not changed since that write. After a
 change of mode every row reads back unspecified until it is written again,
 because rows written under another mode can land in the same bank word.
+
+Each bank is one single-port SRAM macro (``fakeram_256x128``). A bank's SRAM
+is enabled only in cycles that carry an access of a tile to that bank, or that
+repeat one while the block is stopped. A tile is in flight from its acceptance
+until it is stored or returned. With no tile in flight no SRAM is enabled,
+which keeps the idle power of the macros at their leakage.
 
 Two lanes of one tile are in conflict when their rows map to the same bank.
 The tile then takes as many issue cycles as the largest number of its lanes
@@ -182,6 +191,13 @@ write, issues until that port takes a tile. The sources keep being accepted
 until the block's queue fills. Nothing is lost or repeated. A quadrant that
 waits for its own tile store to be accepted before it takes fragments can
 therefore deadlock the block, as the integration notes say.
+
+The SRAM macro cannot hold its read data. So while the block is stopped, a
+bank that had an access in the cycle before the stop repeats that access in
+every cycle of the stop. A repeated read returns the same row. Whether a
+repeated write stores its data again or only reads the row back is not
+specified. Either way the row keeps the data of the write, and no lane takes
+the read data of a write.
 
 Registers
 ---------
