@@ -105,3 +105,9 @@ min = 1000
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 8
+
+# OUTLINE AT RTL FREEZE
+# 238.788 x 198.990 um, from 46% starting utilization at a 1.2 aspect ratio.
+[[goal]]
+figure = "die_area_um2"
+max = 47520

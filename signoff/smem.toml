@@ -1,6 +1,6 @@
 include = "signoff/smem.limits.toml"
 design = "design.json"
-patience = 3
+patience = 6
 
 [files]
 synth = "build/synth/smem.v"
