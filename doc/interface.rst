@@ -5,9 +5,8 @@ The block ``smem`` is the 32 KB tile shared memory of one compute unit. It
 takes 8x8 tiles of 16-bit elements from three sources, stores them as 16-byte
 rows in eight single-port banks, and returns read tiles to one of four
 matrix-unit quadrants as 32 lane fragments of 32 bits, in plain or transposed
-order. Everything below is seen at the ports and registers, apart from the
-rule for SRAM enables, which sets the idle power. The internal pipeline and
-floorplan are in the plan.
+order. Everything below is seen at the ports and registers. The internal
+pipeline and floorplan are in the plan.
 
 Clocks and resets
 -----------------
@@ -99,11 +98,10 @@ last write to its row if the mode has not changed since that write. After a
 change of mode every row reads back unspecified until it is written again,
 because rows written under another mode can land in the same bank word.
 
-Each bank is one single-port SRAM macro (``fakeram_256x128``). A bank's SRAM
-is enabled only in cycles that carry an access of a tile to that bank, or that
-repeat one while the block is stopped. A tile is in flight from its acceptance
-until it is stored or returned. With no tile in flight no SRAM is enabled,
-which keeps the idle power of the macros at their leakage.
+Each bank is one single-port SRAM macro (``fakeram_256x128``). In which
+cycles a bank's SRAM is enabled is not seen at the ports, so this document
+leaves it free. It sets only the power of the macros, which is judged on the
+workload of the layout.
 
 Two lanes of one tile are in conflict when their rows map to the same bank.
 The tile then takes as many issue cycles as the largest number of its lanes

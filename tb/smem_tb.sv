@@ -22,13 +22,6 @@ package smem_bench_pkg;
 
   import smem_ref_pkg::*;
 
-  // IDLE SRAMS
-  // Set by the bench for the cycle that starts at each core edge, and counted by
-  // a monitor bound to every SRAM macro
-  bit sram_quiet = 1'b0;
-  int sram_wakes = 0;
-  string sram_woken = "";
-
   // Stimulus, checks and tests. They sit in a class because the simulator inlines
   // every module task into its caller, which made the bench slow to compile.
   class smem_bench;
@@ -46,7 +39,6 @@ package smem_bench_pkg;
     localparam int APB_WAITS = 12;          // wait states allowed for a register access
     localparam int PROGRESS_CYCLES = 3000;  // cycles without a transfer while work is owed
     localparam int RUN_CYCLES = 40000;
-    localparam int IDLE_MARGIN = 2;         // slack behind the last SRAM access of the tiles accepted
 
     virtual smem_bench_if vif;
     smem_ref model;
@@ -130,7 +122,6 @@ package smem_bench_pkg;
     bit junk_when_idle = 1'b1;
     bit trace = 1'b0;                       // +trace prints every core edge
     bit flush_sources = 1'b0;
-    int wakes_reported = 0;
 
     request_list pending [3];
     tile_request offered [3];
@@ -331,16 +322,6 @@ package smem_bench_pkg;
         reset_exit_refused = valid_now[REQ];
       end
       rst_seen = rst_n;
-
-      // NO SRAM ENABLED WHILE IDLE
-      // The last SRAM access of a tile is at edge busy_until - 1, and reads
-      // still owed may hold writes back under a stall.
-      if (sram_wakes != wakes_reported) begin
-        fail($sformatf("SRAM enables with the block idle: %0d, the last in %s", sram_wakes - wakes_reported, sram_woken));
-        wakes_reported = sram_wakes;
-      end
-      sram_quiet = core_checks && reset_exit > 0 && cycle > reset_exit + 2 && cycle >= busy_until + IDLE_MARGIN &&
-                   model.owed_total() == 0;
 
       // NEXT CYCLE OF EACH SOURCE
       for (int s = 0; s < 3; s++) begin
@@ -1999,22 +1980,6 @@ package smem_bench_pkg;
 
 endpackage
 
-// An SRAM of the block enabled while the bench expects it idle. The enable is
-// sampled at the falling edge, after every register of the core edge has settled.
-module smem_sram_watch (
-  input logic clk,
-  input logic ce_in
-);
-
-  always @(negedge clk) begin
-    if (smem_bench_pkg::sram_quiet && ce_in !== 1'b0) begin
-      smem_bench_pkg::sram_wakes++;
-      smem_bench_pkg::sram_woken = $sformatf("%m");
-    end
-  end
-
-endmodule
-
 module smem_tb;
 
   import smem_bench_pkg::*;
@@ -2097,12 +2062,6 @@ module smem_tb;
     .scan_en       (1'b0),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
-  );
-
-  // The macro keeps its name in every netlist, so the monitor binds to it there too
-  bind fakeram_256x128 smem_sram_watch u_watch (
-    .clk   (clk),
-    .ce_in (ce_in)
   );
 
   // BENCH
