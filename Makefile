@@ -156,7 +156,7 @@ include model/model.mk
 # The run's time and peak memory go to build/signoff.time.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-signoff: $(PNR_DIR)/7_eco.gds
+signoff: $(PNR_DIR)/7_eco.gds views
 	/usr/bin/time -v -o $(BUILD)/signoff.time signoff run signoff/smem.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) check-own || status=1; \
 	exit $$status
