@@ -57,6 +57,12 @@ eco: $(PNR_DIR)/7_eco.gds
 
 .PHONY: cts route final eco
 
+# HOLD BUFFERS BY CLASS
+hold-buffers: $(PNR_DIR)/7_eco.gds
+	python3 flow/hold_buffers.py $(PNR_DIR)/7_eco.def
+
+.PHONY: hold-buffers
+
 # STREAM CHECK
 # A DEF that places a cell without a drawing must stop the GDS stream.
 check-stream-bad: $(TECH_DIR)/asap7_7m.lef

@@ -135,30 +135,70 @@ proc sort_serpentine {insts band} {
     return [lmap item $keyed {lindex $item 2}]
 }
 
-proc order_by_clock_group {insts} {
-    set groups [dict create]
-    foreach inst $insts {
-        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
-    }
-    set keyed {}
-    dict for {net members} $groups {
-        set sum_x 0
-        set sum_y 0
-        foreach inst $members {
-            lassign [$inst getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
+# The net that feeds a group's driver: the branch above a leaf, or the clock
+# at a gate. Groups on one branch follow one another, so that a scan link
+# between groups still shares most of its clock path.
+proc parent_net {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
         }
-        set count [llength $members]
-        lappend keyed [list {*}[serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $::group_band] $members]
+        set driver [$iterm getInst]
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+            return [[$input getNet] getName]
+        }
+    }
+    return [$net getName]
+}
+
+proc centre {insts} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+proc sort_by_centre {groups band} {
+    set keyed {}
+    dict for {key members} $groups {
+        lappend keyed [list {*}[serpentine_key {*}[centre $members] $band] $key]
     }
     set keyed [lsort -integer -index 1 $keyed]
     set keyed [lsort -integer -index 0 $keyed]
-    set ordered {}
-    foreach item $keyed {
-        lappend ordered {*}[sort_serpentine [lindex $item 2] $::chain_band]
+    return [lmap item $keyed {lindex $item 2}]
+}
+
+proc order_by_clock_group {insts} {
+    set groups [dict create]
+    foreach inst $insts {
+        dict lappend groups [[$inst findITerm CLK] getNet] $inst
     }
-    puts "scan: [dict size $groups] clock groups among [llength $insts] flops"
+    set branches [dict create]
+    set branch_flops [dict create]
+    dict for {net members} $groups {
+        set parent [parent_net $net]
+        dict lappend branches $parent $net
+        dict lappend branch_flops $parent {*}$members
+    }
+    set ordered {}
+    foreach parent [sort_by_centre $branch_flops $::group_band] {
+        set leaves [dict create]
+        foreach net [dict get $branches $parent] {
+            dict set leaves $net [dict get $groups $net]
+        }
+        foreach net [sort_by_centre $leaves $::group_band] {
+            lappend ordered {*}[sort_serpentine [dict get $groups $net] $::chain_band]
+        }
+    }
+    puts "scan: [dict size $groups] clock groups on [dict size $branches] branches among [llength $insts] flops"
     return $ordered
 }
 
