@@ -1,63 +1,166 @@
 Integration notes
 =================
 
-These notes are for the compute-unit top that places ``smem`` as a hard block.
-The block is delivered as a GDS, an abstract LEF with its pins in bus order, a
-Liberty timing model for each corner, the routed netlist, its SPEF and the SDC
-of each mode. ``make views`` builds them from a clean checkout.
+These notes are for the compute-unit top that places ``smem`` as a hard block
+on the same seven-layer stack (M1 to M7). ``make views`` builds what the top
+needs from the final database of the flow, into ``build/views``:
 
-Placement
----------
+==================================  ================================================================
+View                                Contents
+==================================  ================================================================
+``smem.gds``                        Layout merged with the cells, on the seven-layer layer map
+``smem.lef``                        Abstract on the seven-layer technology (committed as ``views/``)
+``smem.pins``                       Pin order: edge, layer, offset in um, name (committed)
+``smem_SS.lib``, ``_TT``, ``_FF``   Timing model of the functional mode at each corner (committed)
+``smem.v``, ``smem_supply.v``       Routed netlist, without and with supply pins and physical cells
+``smem_SS.spef``, ``_TT``, ``_FF``  Parasitics of the routed block
+``smem_func.sdc``, ``_shift``       Constraints of each mode, as read on the routed block
+``tech/``                           Seven-layer technology LEF, RC rules and layer map
+==================================  ================================================================
 
-- The block is a rectangle 1.2 times as wide as it is tall. Its size is given
-  in the README and in the LEF.
+The technology files are made by ``flow/tech.tcl``, which derives them from the
+installed ASAP7 platform without M8, M9 and their vias. That script is part of
+the hand-off, since the top must use the same stack. ``make check-top`` places
+the abstract in an empty top in R0 and MX, routes a sample of pins on every
+edge, and times the port arcs against the block's own timing.
+
+Outline and pins
+----------------
+
+- The die is 238.788 x 198.990 um (47,517 um2). The LEF gives the outline, the
+  pins at their drawn layer and position, and one obstruction per layer.
 - The northeast corner holds a 15 x 15 um keep-out for the compute unit's
-  process and thermal monitor. The block has no cells there and no routing on
-  M1 to M5. The top may route M6 and M7 over it.
-- Quadrant returns leave on the north edge (``q0_`` west half, ``q1_`` east
-  half) and the south edge (``q2_`` west half, ``q3_`` east half), on M5 and
-  M7. Requests and copy-engine writes enter on the west edge, tile stores, APB
-  and scan on the east, on M4 and M6. Pins follow bit order along each edge.
-- The block uses no layer above M7. The top has no M8 or M9 either.
+  process and thermal monitor. The block has no cells there and no metal on M1
+  to M5, and the abstract leaves those layers open over it. The grid's M6 and
+  M7 straps cross the keep-out, so the monitor must connect on M5 or below and
+  reach the top's wiring around the corner, not through M6 or M7 above it.
+- Pins by edge and layer:
 
-Clocks and resets
------------------
+  =====  ======  =====  ==================================================
+  Edge   Layer   Pins   Ports
+  =====  ======  =====  ==================================================
+  North  M5      1306   ``q0_`` (west half) and ``q1_`` (east half)
+  North  M7      746
+  South  M5      1370   ``q2_`` (west half) and ``q3_`` (east half)
+  South  M7      682
+  West   M4      809    ``clk``, ``rst_n``, ``req_``, ``cpw_``
+  West   M6      400
+  East   M4      824    ``pclk``, ``presetn``, ``tst_``, ``apb_``, ``scan_``
+  East   M6      408
+  =====  ======  =====  ==================================================
 
-- ``clk`` (937 ps) enters the west edge just above the SRAM row. ``pclk``
-  (10 ns) enters the east edge. The two are asynchronous.
-- Port budgets count from the mean arrival of the clock at the block's
-  registers, which the timing model gives as the clock latency. The top must
-  balance its own registers against that latency.
-- ``rst_n`` and ``presetn`` are synchronous, active low and registered once
-  inside the block. Either can be asserted alone, with the results that the
-  interface document gives.
+- ``smem.pins`` lists every pin as ``edge layer offset name``. Offsets are the
+  pin centres, from the west end of the north and south edges and from the
+  south end of the west and east edges, with the block in R0. Pins follow bit
+  order along each edge.
+- Place the block in R0 or R180 at a multiple of 0.192 um, where every pin
+  lands on the top's tracks. In MX or MY the pins of one of the two layers on
+  the mirrored edges fall between tracks, because the M4 and M6 tracks (and
+  the M5 and M7 tracks) start at offsets that differ by half their common
+  step. ``make check-top`` reaches sample pins by global route in MX too, but
+  detailed routing to the off-track pins is not clean, so a mirrored block
+  needs its own pin placement.
 
-Flow control
+Clocks
+------
+
+``clk`` (937 ps) enters the west edge just above the SRAM row, and ``pclk``
+(10 ns) the east edge. The two are asynchronous, and every crossing is inside
+the block. Port budgets count from the mean arrival of the clock at the
+block's registers, so the top must balance its own registers at the block's
+ports to that latency. Insertion delay on the routed, extracted block (run F3):
+
+======  ==============================  ===========================
+Corner  ``clk`` at the registers         SRAM clock pins
+======  ==============================  ===========================
+SS      366.8 ps mean, 336.2 to 386.1   55.4 to 70.1 ps ahead
+FF      228.7 ps mean, 214.7 to 248.1   32.8 to 43.2 ps ahead
+======  ==============================  ===========================
+
+The timing models carry the latency as their clock tree paths. Their setup
+and hold checks include the block's derates (0.95 early, 1.05 late). The
+clock-to-output arcs are written without them, so the top must time those
+arcs under the same derates, as it does its own cells; without that the
+output arcs read 18 to 36 ps off and hide hold misses. Clock uncertainty is
+left to the top. ``pclk`` reaches its 43 registers through a tree of its own.
+
+In scan shift both clocks run at 100 MHz with ``scan_en`` high, which opens
+every clock gate. ``clk`` shifts chains 0 to 15 and ``pclk`` chain 16.
+
+Port budgets
 ------------
 
+Each budget is the share of the cycle that the top may use outside the block,
+counted from the mean clock arrival. The block meets these with the top's
+load of 5 fF and a ``BUFx2`` driver on each port.
+
+================================================  ======================  ==================
+Interface                                         Input, max (min)         Output, max (min)
+================================================  ======================  ==================
+``req_``, ``cpw_``, ``rst_n``, scan on ``clk``    420 ps (0)              420 ps (0)
+``tst_``, ``qN_``                                 375 ps (0)              375 ps (0)
+``apb_``, ``presetn``                             5 ns (0)                5 ns (0)
+scan shift, every port                            5 ns (0)                5 ns (0)
+================================================  ======================  ==================
+
+A minimum of 0 means that an input may change at the mean clock arrival. The
+block pads its own input paths for that, which costs about 1,700 hold buffers
+behind the input ports, so the top need not delay its outputs into the block.
+
+Resets and flow control
+-----------------------
+
+- ``rst_n`` and ``presetn`` are synchronous, active low and registered once
+  inside the block on their own clocks. Either can be asserted alone. While
+  the core is in reset, ``req_ready``, ``cpw_ready``, ``tst_ready`` and every
+  ``qN_valid`` are low, reads not yet returned are lost and stored rows keep
+  their data. An APB access made then waits until the core leaves reset.
+  ``presetn`` alone leaves the mode, the counters and tile traffic as they
+  are. The interface document gives the full rules.
 - A return port that holds its ready low stops the whole block once that port
   holds two tiles and a third tile for it has been read. No other quadrant
-  receives a tile and no write completes until the port takes a tile. A matrix
-  unit must never wait for one of its own tile stores to be accepted before it
-  takes fragments, or the block can deadlock.
-- The read latency is at most 8 cycles for a conflict-free read while every
-  return port is ready. The block throttles ``req_ready`` to keep that bound.
+  receives a tile and no write completes until the port takes a tile. So one
+  return port held low stalls every port, and a matrix unit must never wait
+  for one of its own tile stores to be accepted before it takes fragments.
+- A conflict-free read returns within 8 cycles while every return port is
+  ready. The block throttles ``req_ready`` to keep that bound.
 
-Power
------
+Power grid
+----------
 
-- The grid ends on M7 straps, with VDD and VSS feed points no more than 40 um
-  apart. The top connects to them from its own M7 straps or by pins at those
-  points.
-- The block's static IR drop is judged with 2.5% of the supply at SS. The
-  top's own drop adds to it, so the compute unit must share its budget between
-  the two levels. The figures rest on an assumed 3 mW for each SRAM and are
-  estimates.
+- VDD and VSS straps run on M6 (horizontal, 0.544 um wide, 10.8 um pair pitch,
+  first strap 1.0 um from the core edge) and on M7 (vertical, 0.544 um wide,
+  4.0 um pair pitch, first strap 1.0 um from the core edge), with M5 straps of
+  0.12 um at 3.6 um below them. The grid uses no layer above M7.
+- The top feeds each rail at 72 points on the block's M7 straps (9 columns and
+  8 rows), no more than 28.0 um apart across and 24.9 um along the straps. The
+  abstract gives these points as the supply pins. The top must bring each of
+  them to its own supply with less drop than its share of the budget.
+- The block's own static drop at SS, fed at those points with ideal supplies,
+  is judged against 2.5% of the supply for each rail. The top's drop adds to
+  it, so the compute unit must share the 2.5% between the two levels. All IR
+  figures are estimates, because they rest on an assumed 3 mW for each SRAM.
 
 Scan
 ----
 
-- 17 chains: 16 on ``clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one on
-  ``pclk`` (``scan_in[16]`` to ``scan_out[16]``). Every chain inverts. Shift
-  runs at 100 MHz with ``scan_en`` high, and the chain list is written by the
-  flow into the build folder.
+- 17 chains: 16 on ``clk`` of 1,236 flip-flops each (``scan_in[15:0]`` to
+  ``scan_out[15:0]``) and one on ``pclk`` of 43 (``scan_in[16]`` to
+  ``scan_out[16]``). Every chain inverts, because the scan flip-flops have only
+  an inverted output. The flow writes the order of each chain to
+  ``build/pnr/scan_chains.txt``.
+- Shift runs at 100 MHz with ``scan_en`` high. Chains 0 to 15 are ordered by
+  the leaves of the clock tree, so adjacent flip-flops share their clock path.
+
+Not checked
+-----------
+
+- The timing models and all figures that involve the SRAMs rest on the
+  macro's typical-only view, taken 10% early and late, and are estimates.
+- Flat timing of a top with the block's netlist and SPEF was run only in the
+  small test of ``make check-top``, not in a real compute unit.
+- Detailed routing to a mirrored block (MX or MY) does not come out clean in
+  that test, as said above.
+- IR drop is static, with the SRAM power assumed. No dynamic drop or
+  electromigration was checked.
+- The monitor in the keep-out and its connection were not drawn.

@@ -180,21 +180,21 @@ height for pins and port registers.
 Pins
 ~~~~
 
-================  =====  ===========  ======================================
-Interface         Edge   Layers       Pins
-================  =====  ===========  ======================================
-``q0_``           north  M5, M7       1,026, west half
-``q1_``           north  M5, M7       1,026, east half, ending at the keep-out
-``q2_``           south  M5, M7       1,026, west half
-``q3_``           south  M5, M7       1,026, east half
-``req_``          west   M4, M6       93
-``cpw_``          west   M4, M6       1,114
-``clk``, ``rst_n``  west  M4          2, just above the SRAM row
-``tst_``          east   M4, M6       1,114
-``apb_``          east   M4, M6       81, below the keep-out
-``scan_``         east   M4, M6       35, south of the APB pins
-``pclk``, ``presetn``  east  M4       2
-================  =====  ===========  ======================================
+=====================  =====  ======  ========================================
+Interface              Edge   Layers  Pins
+=====================  =====  ======  ========================================
+``q0_``                north  M5, M7  1,026, west half
+``q1_``                north  M5, M7  1,026, east half, ending at the keep-out
+``q2_``                south  M5, M7  1,026, west half
+``q3_``                south  M5, M7  1,026, east half
+``req_``               west   M4, M6  93
+``cpw_``               west   M4, M6  1,114
+``clk``, ``rst_n``     west   M4      2, just above the SRAM row
+``tst_``               east   M4, M6  1,114
+``apb_``               east   M4, M6  81, below the keep-out
+``scan_``              east   M4, M6  35, south of the APB pins
+``pclk``, ``presetn``  east   M4      2
+=====================  =====  ======  ========================================
 
 The north edge is the tightest. With the die 238.8 um wide, 223.8 um lie west
 of the keep-out, which is 4,662 M5 tracks at 48 nm, and the edge has 3,731 M7
@@ -271,15 +271,27 @@ Clocks
 ------
 
 ``clk`` enters the west edge just above the SRAM row, and the root buffer of
-its tree sits at the hub. The SRAM clock pins are balanced about 50 ps ahead of
-the register tree, to absorb the macro's 50 ps hold without buffer chains.
+its tree sits at the hub. The SRAM clock pins are hung on the register tree
+50 ps ahead of the register mean at SS, where the tree is built, to absorb
+most of the macro's 50 ps hold without buffer chains. The lead is made of cell
+and wire delay, so it scales with the corner. On the routed and extracted
+design of run F3 it is 55 to 70 ps at SS and 33 to 43 ps at FF. At FF the rest
+of the hold is padded on the SRAM inputs with one hold buffer each (560). A
+lead of 50 ps at FF would, by the ratio of the two corners' delays, put the
+SRAM clocks about 80 ps ahead at SS, which the SRAM input paths would pay in
+setup.
 Slew at register clock pins stays under 60 ps at TT. ``pclk`` enters the east
 edge and clocks only the APB slave and its side of the crossings.
 
 Every register is a scan flip-flop (``SDFH``, which has only an inverted
-output, so every chain inverts). The chains are stitched by location after the
-first global placement: 16 chains on ``clk`` of about 1,200 flip-flops each and
-one on ``pclk``. No chain ends on a synchronizer's first stage. Clock gates take
+output, so every chain inverts). The chains are stitched after the first
+global placement and again after the clock tree is built: 16 chains on ``clk``
+of 1,236 flip-flops each and one on ``pclk``. Flip-flops are ordered by the net
+at their clock pin (a clock gate's output before the tree, a leaf of the tree
+after it), leaves under one branch of the tree follow one another, and each
+group is taken in serpentine order. Neighbours in a chain then share their
+clock path, so a scan link needs no hold buffer unless it crosses between
+groups. No chain ends on a synchronizer's first stage. Clock gates take
 ``scan_en`` on their test enable.
 
 Threshold voltages
