@@ -111,7 +111,11 @@ Resets and flow control
 -----------------------
 
 - ``rst_n`` and ``presetn`` are synchronous, active low and registered once
-  inside the block on their own clocks. Either can be asserted alone. While
+  inside the block on their own clocks. At power-up both are asserted, and
+  ``rst_n`` must stay low until ``presetn`` has been seen low at two rising
+  edges of ``pclk`` and for two more edges of ``clk``, or the core can carry
+  out a register request that the APB side holds from its power-up state.
+  Later, either can be asserted alone. While
   the core is in reset, ``req_ready``, ``cpw_ready``, ``tst_ready`` and every
   ``qN_valid`` are low, reads not yet returned are lost and stored rows keep
   their data. An APB access made then waits until the core leaves reset.

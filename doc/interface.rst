@@ -252,6 +252,12 @@ Each domain resets from a copy of its reset input registered on its own clock.
 edge after the first edge at which ``rst_n`` is seen low, until the edge at
 which it is seen high again.
 
+At power-up both resets are asserted together, and ``rst_n`` must stay low
+until ``presetn`` has been seen low at two rising edges of ``pclk`` and then for
+at least two more rising edges of ``clk``. Until then the APB side may hold a
+register request from its power-up state, which a core already out of reset
+would carry out. Later resets of either side need no such order.
+
 While the core is in reset, ``req_ready``, ``cpw_ready``, ``tst_ready`` and
 every ``qN_valid`` are low. A transfer accepted at the edge at which ``rst_n``
 is first seen low is discarded by the reset one edge later. Every tile

@@ -1935,9 +1935,11 @@ package smem_bench_pkg;
       seed_random();
       fork watchdog(); join_none
 
-      // Both resets from the start
+      // Both resets from the start. The core leaves reset only after the APB
+      // side has been reset, as the power-up rule of the interface asks.
       set_core_reset(1'b0);
       set_apb_reset(1'b0);
+      repeat (2) @(posedge vif.pclk);
       tick(8);
       set_core_reset(1'b1);
       @(posedge vif.pclk);
