@@ -68,14 +68,21 @@ Clocks
 (10 ns) the east edge. The two are asynchronous, and every crossing is inside
 the block. Port budgets count from the mean arrival of the clock at the
 block's registers, so the top must balance its own registers at the block's
-ports to that latency. Insertion delay on the routed, extracted block (run F3):
+ports to that latency. Insertion delay on the routed, extracted block (run F3).
+The means are the sign-off's, midway between the early and late arrivals. The
+ranges at SS and FF are the flow's, and at TT the project's clock check's:
 
-======  ==============================  ===========================
-Corner  ``clk`` at the registers         SRAM clock pins
-======  ==============================  ===========================
-SS      366.8 ps mean, 336.2 to 386.1   55.4 to 70.1 ps ahead
-FF      228.7 ps mean, 214.7 to 248.1   32.8 to 43.2 ps ahead
-======  ==============================  ===========================
+======  =========================  ====================  ==========================
+Corner  Mean at the registers      Registers             SRAM clock pins
+======  =========================  ====================  ==========================
+SS      370.5 ps                   336.2 to 386.1 ps     55.4 to 70.1 ps ahead
+TT      282.2 ps                   278.2 to 316.2 ps     51.9 ps ahead on average
+FF      233.6 ps                   214.7 to 248.1 ps     32.8 to 43.2 ps ahead
+======  =========================  ====================  ==========================
+
+At TT the 144 clock gates' mean arrivals spread by 32.6 ps, and the registers
+on port paths lie within 26.2 ps of the mean at every corner (the
+sign-off's port skew).
 
 The timing models carry the latency as their clock tree paths. Their setup
 and hold checks include the block's derates (0.95 early, 1.05 late). The

@@ -7,17 +7,23 @@ estimated wires. The record of each run is in the file named in the last
 column.
 
 =====  ========  ==========  ============  ======  =======  =====  ========  =====  ======  ==========================  ==============================
-Run    Commit    QUEUE_      Stage         WNS     TNS      Hold   Overflow  DRC    Cells   Area (um2)                  Record
-                 DEPTH
+Run    Commit    Queue       Stage         WNS     TNS      Hold   Overflow  DRC    Cells   Area (um2)                  Record
+                 depth
 =====  ========  ==========  ============  ======  =======  =====  ========  =====  ======  ==========================  ==============================
 T1     (2)       4           placement     -149    n/a      n/a    n/a       n/a    n/a     n/a                         trial_placement.rst
 T2     57ed0eb   5           placement     +9.2    0        -7.0   (1)       n/a    50,786  22,749 cells and macros     trial_placement.rst
 F1     1e28ba7   5           ECO, GDS      +30.7   0        +10.0  0         0      90,576  25,034 cells and macros     first_full_pass.rst
+F2     e642d3e   5           ECO, GDS      +27.2   0        +12.5  0         0      83,826  13,218 cells                closure.rst
+F3     aca0902   5           sign-off      +58.1   0        +12.4  0         0      81,061  13,048 cells                closure.rst
 =====  ========  ==========  ============  ======  =======  =====  ========  =====  ======  ==========================  ==============================
 
-Run F1 gives the sign-off's worst setup (func, SS) and hold (FF). Its DRC count
-is the router's checker after the ECO route. Cells are logic cells after
-layout, without taps and fill.
+Runs F1 and F3 give the sign-off's worst setup (func, SS) and hold (FF), and
+F2 the flow's own after the ECO stage. The DRC count is the router's checker
+after the ECO route; F3's sign-off DRC found no marker either. Cells are logic
+cells after layout, without taps and fill, and F2 and F3 count the final DEF
+(F1's DEF held 93,173 by that count). F1's area includes the SRAMs. F3's whole
+sign-off failed only gate simulation from one random start, which the
+power-up reset order of commit 62dd5b5 mends (see its record).
 
 (1) Placement's congestion estimate: no global-route overflow once routing is
 allowed to exceed the adjusted capacity, with 7,969 gcells above the

@@ -9,7 +9,7 @@ ASAP7 with M8 and M9 removed, for a 937 ps (1.067 GHz) core clock.
 
 ![Routed design](doc/images/routed_small.png)
 
-The picture is the routed design of run F1, drawn by `make picture-routed`
+The picture is the routed design of run F3, drawn by `make picture-routed`
 (full size in `doc/images/routed.png`, the placed design in
 `doc/images/placed_small.png`): SRAMs in four mirrored pairs at mid-height,
 the hub between the second and third pair, and the keep-out at the northeast
@@ -17,52 +17,67 @@ corner. The grid's M7 straps are the vertical stripes.
 
 ## Status
 
-The design is **not signed off**. The full-size block is routed to a GDS on the
-seven-layer stack, and the first whole sign-off run (F1) passed every check
-that finished in this session: design, bench, size, placement, grid, macros,
-LVS, equivalence to the synthesized netlist and to the RTL, parasitics,
-corners, electrical, slack in both modes at SS, TT and FF, power, routing,
-IR drop and gate simulation of the synthesized and final netlists. Its
-structure, crossings and coverage items failed on configuration entries that
-were missing (unread APB inputs, the register crossings) and on a bench edit
-made during the run, and pass in a separate run of those three checks with
-the committed configuration and bench. DRC, clocks, sdc,
-constrained, exceptions, mutants, goals and record had not
-finished when these results were committed, so no verdict exists yet. The
-sign-off's timing audit was the slowest step, at over 30 minutes for each mode
-and corner. The mutants and coverage checks pass in CI (29 of 30 and 18 of 20
-control mutants caught, every RTL line covered).
+The design is **not signed off**. The whole sign-off of run F3 (`make
+signoff`, 2 h 17 min on six cores, every check run to its end) passed 28
+checks and failed one: gate simulation of the final netlist from one of its
+three random starts. The bench had released the core reset before the APB side
+had seen its own, so the core took the APB side's power-up request as a mode
+write. The interface now states the power-up reset order and the bench follows
+it, and gate simulation of the same layout then passes 24 of 24
+(`signoff run --only gatesim,bench`, commit 62dd5b5). A whole run with that
+fix has not finished yet, so F3's verdict stands: SIGNOFF FAIL on gatesim.
+Antenna is not applicable, as the kit has no antenna rules, and DRC ran on
+96 of the die's 480 windows, as the sign-off samples a die of this size.
 
-| Target | Specification | Measured | Run, commit |
+The project's own checks (`make check-own`) pass on F3, and CI passes (7
+steps, about 12 minutes, at commit fab3278).
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup after placement | WNS no worse than -47 ps at SS | +9.2 ps, TNS 0 | T2, 57ed0eb |
-| Core clock, setup | 937 ps at SS, 5% OCV, 30 ps uncertainty | +30.7 ps (func, SS) | F1, sign-off |
-| Hold | at SS, TT and FF, 8 ps uncertainty | +10.0 ps (FF) | F1, sign-off |
-| Slack in both modes, three corners | no negative slack | 36 of 36 items pass | F1, sign-off |
-| Read throughput | at least 1000 tiles in 1,000 cycles | 1000 | bench, `+test=workload` |
-| Write throughput | at least 1000 tiles in 1,000 cycles | 1000 | bench, `+test=workload` |
-| Read latency, conflict-free | at most 8 cycles | 7 | bench, `+test=workload` |
+| Core clock, setup after placement | WNS no worse than -47 ps at SS | +9.2 ps, TNS 0 | T2 (57ed0eb) |
+| Core clock, setup | 937 ps at SS, 5% OCV, 30 ps uncertainty | +58.1 ps (func, SS) | F3, sign-off |
+| Hold | at SS, TT and FF, 8 ps uncertainty | +12.4 ps (FF) | F3, sign-off |
+| Slack in both modes, three corners | no negative slack | 36 of 36 items pass | F3, sign-off |
+| Read throughput | at least 1000 tiles in 1,000 cycles | 1000 | F3, sign-off bench (`+test=workload`) |
+| Write throughput | at least 1000 tiles in 1,000 cycles | 1000 | F3, sign-off bench (`+test=workload`) |
+| Read latency, conflict-free | at most 8 cycles | 7 | F3, sign-off bench (`+test=workload`) |
 | Instances after synthesis | about 50,000 (`QUEUE_DEPTH` 2 to 5) | 50,786 at depth 5 | 93fb3f6 |
-| Instances after layout | | 90,576 logic cells, 7,376 taps, 8 SRAMs | F1 |
-| Outline | 1.2 : 1, 46% utilization at floorplan | 238.788 x 198.990 um, 46.0% | F1 |
-| Keep-out | 15 x 15 um at the northeast corner, no cells, no M1 to M5 | held | F1, floorplan check |
+| Instances after layout | | 81,061 logic cells (6,408 hold buffers), 7,376 taps, 8 SRAMs | F3 |
+| Outline | 1.2 : 1, 46% utilization at floorplan | 238.788 x 198.990 um, 46.0% | F3 |
+| Die area at RTL freeze | at most 47,520 um2 | 47,516 um2 | F3, sign-off goals |
+| Keep-out | 15 x 15 um at the northeast corner, no cells, no M1 to M5 | held | F3, floorplan check |
 | Worst vertical cut through the SRAM row | under 70% of M4 and M6 tracks | 67.6% at placement | T2 |
-| Grid track share, M6 and M7 | at most 15% and 40% | 13.1% and 33.8% | F1, `make check-grid` |
-| M7 feed points | at most 40 um apart | 28.0 um across, 24.9 um along | F1, `make check-feeds` |
-| Shapes on M8, M9, V7, V8 in the GDS | none | none | F1, `make check-upper-layers` |
-| SLVT share | at most 35% of cells | 2.7% of 93,173 cells | F1, `make check-vt` |
-| Static IR drop (estimate, 3 mW per SRAM) | at most 2.5% per rail | VDD 9.8 mV (1.56%), VSS 9.5 mV (1.51%) | F1, sign-off | F1, sign-off |
-| Scan | 16 chains on `clk`, one on `pclk` | 16 x 1,236 and 43, shift simulation passes | F1, `make check-scan` |
+| Grid track share, M6 and M7 | at most 15% and 40% | M6 13.1%, M7 33.8% | F3, `make check-grid` |
+| M7 feed points | at most 40 um apart | VDD 28.2 um, VSS 28.5 um | F3, `make check-feeds` |
+| Shapes on M8, M9, V7, V8 in the GDS | none | none | F3, `make check-upper-layers` |
+| SLVT share | at most 35% of cells | 6.2% of 81,061 cells | F3, `make check-vt` |
+| Static IR drop (estimate, 3 mW per SRAM) | at most 2.5% per rail | VDD 10.4 mV (1.65%), VSS 9.7 mV (1.54%) | F3, sign-off |
+| Register clock slew at TT | at most 60 ps | 28.9 ps | F3, `make check-clock` |
+| Scan | 16 chains on `clk`, one on `pclk` | 16 x 1,236 and 43, shift simulation passes | F3, `make check-scan` |
+| DRC | no marker beyond the rules that stock blocks break | 0 on 96 of 480 windows | F3, sign-off |
+| Gate simulation, final netlist | every run from every start | 16 of 24 in the whole run; 24 of 24 with the power-up reset order | F3, sign-off; `--only gatesim` at 62dd5b5 |
 
-F1 is the first full pass, with the flow and sign-off configuration of
-commit 1e28ba7: synthesis, floorplan, grid, placement, clock
-tree, routing, fill, GDS and the scripted ECO stage (`make eco`, 17 minutes on
-8 threads), then `signoff run signoff/smem.toml`. Its record is
-[runs/first_full_pass.rst](runs/first_full_pass.rst), and
-[runs/README.rst](runs/README.rst) has the table of runs.
+Runs are listed in [runs/README.rst](runs/README.rst). F3 is the layout of
+commit aca0902 (scan chains ordered by the clock tree's leaves and branches),
+and its whole sign-off ran with the configuration of f57c859; its record is
+[runs/closure.rst](runs/closure.rst). The first full pass is
+[runs/first_full_pass.rst](runs/first_full_pass.rst).
 
 The RTL is frozen at commit 93fb3f6. The frozen outline is 238.788 x 198.990
 um (47,517 um2).
+
+## Hand-off views
+
+`make views` builds from the final layout into `build/views`: the GDS merged
+with the cells, an abstract LEF on the seven-layer technology, a pin-order
+file, Liberty timing models of the functional mode at SS, TT and FF, the
+netlist with and without supply pins, SPEF for each corner, the SDC of each
+mode, and the seven-layer technology files made by `flow/tech.tcl`. The
+abstract, the pin order and the three models are committed in `views/`, and
+the sign-off holds them equal to a new build. `make check-top` places the
+abstract in an empty top in R0 and MX, routes sample pins on every edge and
+compares the port arcs with the block's own timing (at most 6.8 ps apart on
+F3). The integration notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Layout of the repository
 
@@ -76,6 +91,7 @@ um (47,517 um2).
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | plan, interface, integration notes, review table, models |
+| `views/` | committed hand-off views: abstract LEF, pin order, timing models (generated by `make views`) |
 | `runs/` | table of runs and their records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `tests/cases/` | bad inputs that the project's own checks must reject |
@@ -83,8 +99,9 @@ um (47,517 um2).
 ## Building
 
 The flow needs the installed ASAP7 platform (`$FLOW_HOME/platforms/asap7`),
-OpenROAD, KLayout, Verilator, ImageMagick for the small pictures, and the
-`signoff` command, which is the project's sign-off. `make model` needs Debian's
+OpenROAD, KLayout, Verilator, ImageMagick for the small pictures, GNU time
+for `make signoff`, and the `signoff` command, which is the project's
+sign-off. `make model` needs Debian's
 `rumur` package, which CI does not install because the models run outside CI. The four tools of
 synthesis, layout, simulation and equivalence, and which step each runs, are
 described in [tools/README.rst](tools/README.rst).
@@ -93,6 +110,9 @@ described in [tools/README.rst](tools/README.rst).
 make synth            # netlist in build/synth
 make place            # technology, floorplan, grid, scan, placement in build/pnr
 make eco              # clock tree, routing, fill, GDS and the ECO stage
+make views            # hand-off views in build/views; make views-update copies them to views/
+make check-top        # the abstract and models placed and timed in an empty top
+make hold-buffers     # hold buffers of the final layout by class
 make signoff          # all of the above, then the whole sign-off and the own checks
 make check-own        # the project's own checks on the latest layout
 make check-own-bad    # each own check on its bad input, which must fail
