@@ -15,6 +15,7 @@ T2     57ed0eb   5           placement     +9.2    0        -7.0   (1)       n/a
 F1     1e28ba7   5           ECO, GDS      +30.7   0        +10.0  0         0      90,576  25,034 cells and macros     first_full_pass.rst
 F2     e642d3e   5           ECO, GDS      +27.2   0        +12.5  0         0      83,826  13,218 cells                closure.rst
 F3     aca0902   5           sign-off      +58.1   0        +12.4  0         0      81,061  13,048 cells                closure.rst
+R1     62dd5b5   5           sign-off      +58.1   0        +12.4  0         0      81,061  13,048 cells                closure.rst
 =====  ========  ==========  ============  ======  =======  =====  ========  =====  ======  ==========================  ==============================
 
 Runs F1 and F3 give the sign-off's worst setup (func, SS) and hold (FF), and
@@ -23,7 +24,9 @@ after the ECO route; F3's sign-off DRC found no marker either. Cells are logic
 cells after layout, without taps and fill, and F2 and F3 count the final DEF
 (F1's DEF held 93,173 by that count). F1's area includes the SRAMs. F3's whole
 sign-off failed only gate simulation from one random start, which the
-power-up reset order of commit 62dd5b5 mends (see its record).
+power-up reset order of commit 62dd5b5 mends (see its record). R1 is the
+whole flow and sign-off from a clean clone of 62dd5b5, with the same layout
+as F3, and ends with SIGNOFF PASS.
 
 (1) Placement's congestion estimate: no global-route overflow once routing is
 allowed to exceed the adjusted capacity, with 7,969 gcells above the

@@ -304,6 +304,60 @@ to the sampled pins. Detailed routing to the pins of the mirrored block was not
 clean, because one of the two layers on each mirrored edge falls between the
 top's tracks; the integration notes say so.
 
+Whole sign-off from a clean clone (R1)
+--------------------------------------
+
+Run R1 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+62dd5b5, with an empty build folder: synthesis, the flow, the views, the whole
+sign-off with six cores and the project's own checks, all from committed files.
+The flow came out the same as F3's (the ECO stage's DEF is byte for byte
+F3's). The sign-off took 2 h 24 min, and its largest single tool held 9.9 GB.
+It ran beside the second half of F3's audit for part of the time::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 139 s
+    PASS  placement    4 of 4 items passed, 139 s
+    PASS  size         2 of 2 items passed, 141 s
+    PASS  coverage     3 of 3 items passed, 155 s
+    PASS  grid         7 of 7 items passed, 164 s
+    PASS  structure    7 of 7 items passed, 176 s
+    PASS  rebuilt      5 of 5 items passed, 176 s
+    PASS  macros       7 of 7 items passed, 284 s
+    PASS  crossings    5 of 5 items passed, 374 s
+    PASS  lvs          7 of 7 items passed, 769 s
+    PASS  equiv        6 of 6 items passed, 839 s
+    PASS  rtl          6 of 6 items passed, 919 s
+    PASS  bench        16 of 16 items passed, 1140 s
+    PASS  parasitics   3 of 3 items passed, 1283 s
+    PASS  electrical   13 of 13 items passed, 1284 s
+    PASS  slack        36 of 36 items passed, 1290 s
+    PASS  corners      14 of 14 items passed, 1290 s
+    PASS  power        4 of 4 items passed, 2041 s
+    PASS  ir           2 of 2 items passed, 2775 s
+    PASS  routing      6 of 6 items passed, 3158 s
+    PASS  gatesim      24 of 24 items passed, 3347 s
+    PASS  drc          3 of 3 items passed, 4134 s
+    PASS  mutants      2 of 2 items passed, 4208 s
+    PASS  exceptions   3 of 3 items passed, 8633 s
+    PASS  clocks       16 of 16 items passed, 8635 s
+    PASS  constrained  19 of 19 items passed, 8636 s
+    PASS  sdc          23 of 23 items passed, 8651 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS smem: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The clone has no locked limits beside it, so lock had nothing to compare
+there, as in CI. In the working checkout, F3's run passed it. The figures
+equal F3's, except the bench's cycle count (4,911, from the longer power-up
+reset) and the workload power (88.1 mW). ``make check-own`` then passed every
+own check with the same figures as on F3, and ``make signoff`` ended with
+status 0. R1 wrote ``runs/signoff.csv``, which is committed as the reference
+of the record check.
+
 Left open
 ---------
 

@@ -1,5 +1,5 @@
 name,figure,value
-smem,bench_cycles,4889
+smem,bench_cycles,4911
 smem,bench_read_latency_cycles,7
 smem,bench_read_tiles_per_kcycle,1000
 smem,bench_write_tiles_per_kcycle,1000
@@ -11,7 +11,7 @@ smem,exceptions,10
 smem,hold_slack_ns,0.012413
 smem,max_delays_ns,0.937
 smem,period_ns,0.937
-smem,power_mw,88.2302
+smem,power_mw,88.0784
 smem,setup_slack_ns,0.05806
 smem,synth_cells,50778
 smem,timed_endpoints,90080
