@@ -16,6 +16,7 @@ F1     1e28ba7   5           ECO, GDS      +30.7   0        +10.0  0         0  
 F2     e642d3e   5           ECO, GDS      +27.2   0        +12.5  0         0      83,826  13,218 cells                closure.rst
 F3     aca0902   5           sign-off      +58.1   0        +12.4  0         0      81,061  13,048 cells                closure.rst
 R1     62dd5b5   5           sign-off      +58.1   0        +12.4  0         0      81,061  13,048 cells                closure.rst
+1.0    84ab3f9   5           release       +58.1   0        +12.4  0         0      81,061  13,048 cells                release_1_0.rst
 =====  ========  ==========  ============  ======  =======  =====  ========  =====  ======  ==========================  ==============================
 
 Runs F1 and F3 give the sign-off's worst setup (func, SS) and hold (FF), and
@@ -26,7 +27,8 @@ cells after layout, without taps and fill, and F2 and F3 count the final DEF
 sign-off failed only gate simulation from one random start, which the
 power-up reset order of commit 62dd5b5 mends (see its record). R1 is the
 whole flow and sign-off from a clean clone of 62dd5b5, with the same layout
-as F3, and ends with SIGNOFF PASS.
+as F3, and ends with SIGNOFF PASS. Release 1.0 is the same layout judged
+under the release bars from a clean clone of 84ab3f9, also SIGNOFF PASS.
 
 (1) Placement's congestion estimate: no global-route overflow once routing is
 allowed to exceed the adjusted capacity, with 7,969 gcells above the

@@ -312,10 +312,10 @@ Run R1 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
 sign-off with six cores and the project's own checks, all from committed files.
 The flow came out the same as F3's (the ECO stage's DEF is byte for byte
 F3's). The sign-off took 2 h 24 min, and its largest single tool held 9.9 GB.
-It ran beside the second half of F3's audit for part of the time::
+It ran beside the second half of F3's audit for part of the time. Its lines
+follow, less the one for lock, which had nothing to compare in a clone::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   antenna      the kit has no antenna rules
     PASS  design       14 of 14 items passed, 139 s
     PASS  placement    4 of 4 items passed, 139 s

@@ -17,51 +17,56 @@ corner. The grid's M7 straps are the vertical stripes.
 
 ## Status
 
-The design is **signed off**: `make signoff` from a clean clone of commit
-62dd5b5 (run R1) ended with `SIGNOFF PASS smem: 28 passed; not applicable:
-lock, frozen, antenna, levels, faults, record`, and every project check of
-`make check-own` passed. Lock had nothing to compare in the clone (no locked
-limits beside it) and passes in the working checkout, antenna has no rules in
-the kit, and DRC ran on 96 of the die's 480 windows, as the sign-off samples a
-die of this size. The run took 2 h 24 min, most of it the timing audit, which
-searches the paths of each of the 6,511 ports twice per mode.
+**Release 1.0 is signed off.** It is the design of commit 84ab3f9 (tag
+`v1.0`): `make signoff SIGNOFF_ARGS=--release` from a clean clone of that
+commit rebuilt everything and ended with `SIGNOFF PASS smem: 29 passed; not
+applicable: lock, frozen, antenna, levels, faults`, and every project check of
+`make check-own` passed ([runs/release_1_0.rst](runs/release_1_0.rst)). Lock
+had nothing to compare in the clone (no locked limits beside it) and passes
+in the working checkout, antenna has no rules in the kit, and DRC ran on 96 of
+the die's 480 windows, as the sign-off samples a die of this size. The run
+took 2 h 12 min, most of it the timing audit, which searches the paths of each
+of the 6,511 ports twice per mode.
 
-The layout of R1 is byte for byte that of run F3 (flow of commit aca0902),
-whose whole sign-off failed only gate simulation from one random start. The
-cause was the bench's power-up reset order, which the interface now states
-(see [runs/closure.rst](runs/closure.rst)). CI passes (7 steps, 937 s, at
-commit 3e9cbde). Release 1.0 (`signoff run --release`) has not been run yet.
+The release has the layout of run F3 (flow of commit aca0902), rebuilt byte for
+byte in runs R1 and 1.0. F3's own whole sign-off failed only gate simulation
+from one random start, because the bench released the core reset before the
+APB side was reset; the interface now states the power-up reset order (see
+[runs/closure.rst](runs/closure.rst)). CI passes (7 steps, 937 s, at commit
+3e9cbde). The figures below are those of the release run unless the run
+column names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, setup after placement | WNS no worse than -47 ps at SS | +9.2 ps, TNS 0 | T2 (57ed0eb) |
-| Core clock, setup | 937 ps at SS, 5% OCV, 30 ps uncertainty | +58.1 ps (func, SS) | R1, sign-off |
-| Hold | at SS, TT and FF, 8 ps uncertainty | +12.4 ps (FF) | R1, sign-off |
-| Slack in both modes, three corners | no negative slack | 36 of 36 items pass | R1, sign-off |
-| Read throughput | at least 1000 tiles in 1,000 cycles | 1000 | R1, sign-off bench (`+test=workload`) |
-| Write throughput | at least 1000 tiles in 1,000 cycles | 1000 | R1, sign-off bench (`+test=workload`) |
-| Read latency, conflict-free | at most 8 cycles | 7 | R1, sign-off bench (`+test=workload`) |
+| Core clock, setup | 937 ps at SS, 5% OCV, 30 ps uncertainty | +58.1 ps (func, SS) | 1.0, sign-off |
+| Hold | at SS, TT and FF, 8 ps uncertainty | +12.4 ps (FF) | 1.0, sign-off |
+| Slack in both modes, three corners | no negative slack | 36 of 36 items pass | 1.0, sign-off |
+| Read throughput | at least 1000 tiles in 1,000 cycles | 1000 | 1.0, sign-off bench (`+test=workload`) |
+| Write throughput | at least 1000 tiles in 1,000 cycles | 1000 | 1.0, sign-off bench (`+test=workload`) |
+| Read latency, conflict-free | at most 8 cycles | 7 | 1.0, sign-off bench (`+test=workload`) |
 | Instances after synthesis | about 50,000 (`QUEUE_DEPTH` 2 to 5) | 50,786 at depth 5 | 93fb3f6 |
 | Instances after layout | | 81,061 logic cells (6,408 hold buffers), 7,376 taps, 8 SRAMs | F3 |
 | Outline | 1.2 : 1, 46% utilization at floorplan | 238.788 x 198.990 um, 46.0% | F3 |
-| Die area at RTL freeze | at most 47,520 um2 | 47,516 um2 | R1, sign-off goals |
+| Die area at RTL freeze | at most 47,520 um2 | 47,516 um2 | 1.0, sign-off goals |
 | Keep-out | 15 x 15 um at the northeast corner, no cells, no M1 to M5 | held | F3, floorplan check |
 | Worst vertical cut through the SRAM row | under 70% of M4 and M6 tracks | 67.6% at placement | T2 |
 | Grid track share, M6 and M7 | at most 15% and 40% | M6 13.1%, M7 33.8% | F3, `make check-grid` |
 | M7 feed points | at most 40 um apart | VDD 28.2 um, VSS 28.5 um | F3, `make check-feeds` |
 | Shapes on M8, M9, V7, V8 in the GDS | none | none | F3, `make check-upper-layers` |
 | SLVT share | at most 35% of cells | 6.2% of 81,061 cells | F3, `make check-vt` |
-| Static IR drop (estimate, 3 mW per SRAM) | at most 2.5% per rail | worst rail 10.3 mV (1.64%); F3: VDD 10.4 mV (1.65%), VSS 9.7 mV (1.54%) | R1 and F3, sign-off |
+| Static IR drop (estimate, 3 mW per SRAM) | at most 2.5% per rail | worst rail 10.3 mV (1.64%); F3: VDD 10.4 mV (1.65%), VSS 9.7 mV (1.54%) | 1.0 and F3, sign-off |
 | Register clock slew at TT | at most 60 ps | 28.9 ps | F3, `make check-clock` |
 | Scan | 16 chains on `clk`, one on `pclk` | 16 x 1,236 and 43, shift simulation passes | F3, `make check-scan` |
-| DRC | no marker beyond the rules that stock blocks break | 0 on 96 of 480 windows | R1, sign-off |
-| Gate simulation, final netlist | every run from every start | 24 of 24 (F3 before the reset-order fix: 16 of 24) | R1, sign-off |
+| DRC | no marker beyond the rules that stock blocks break | 0 on 96 of 480 windows | 1.0, sign-off |
+| Gate simulation, final netlist | every run from every start | 24 of 24 (F3 before the reset-order fix: 16 of 24) | 1.0, sign-off |
 
 Runs are listed in [runs/README.rst](runs/README.rst). F3 is the layout of
 commit aca0902 (scan chains ordered by the clock tree's leaves and branches),
-and R1 the same layout rebuilt and signed off from a clean clone of 62dd5b5.
-Figures marked F3 come from the same layout, by the project's own checks or
-F3's sign-off. Both are recorded in [runs/closure.rst](runs/closure.rst). The first full pass is
+R1 the same layout rebuilt and signed off from a clean clone of 62dd5b5, and
+1.0 the release run. Figures marked F3 come from the same layout, by the
+project's own checks (which gave the same figures in R1 and 1.0) or F3's
+sign-off. F3 and R1 are recorded in [runs/closure.rst](runs/closure.rst). The first full pass is
 [runs/first_full_pass.rst](runs/first_full_pass.rst).
 
 The RTL is frozen at commit 93fb3f6. The frozen outline is 238.788 x 198.990
