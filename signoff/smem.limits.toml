@@ -111,3 +111,14 @@ max = 8
 [[goal]]
 figure = "die_area_um2"
 max = 47520
+
+# POWER AND AREA, RELEASE 1.1
+# Workload power at SS with each SRAM at its assumed 3 mW, and the area of the
+# logic cells, at the function, outline and targets of release 1.0.
+[[goal]]
+figure = "power_mw"
+max = 85.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 12600
