@@ -1,5 +1,5 @@
 # CLOCK TREE LIMITS
 # The router's tree builder spends skew on timing unless -max_skew bounds it.
 # The slew aim at SS keeps register clock pins under 60 ps at the typical
-# corner. Both are in ps.
-export CTS_ARGS ?= -max_skew 15 -max_slew 45
+# corner, where release 1.0 read 0.64 times its SS aim. Both are in ps.
+export CTS_ARGS ?= -max_skew 15 -max_slew 70
