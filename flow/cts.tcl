@@ -30,6 +30,8 @@ foreach inst [$block getInsts] {
     }
 }
 
+source flow/clock_gates.tcl
+
 # CLOCK TREE
 # Limits on skew and slew are the tree builder's own options, given by the
 # make flow.
@@ -180,6 +182,8 @@ unset_dont_use $hold_buffer_pattern
 
 source flow/hold_report.tcl
 
+repair_timing -hold -hold_margin $cts_hold_margin
+source flow/hold_chains.tcl
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement -verbose

@@ -56,6 +56,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+source flow/hold_chains.tcl
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Cells that the repairs left alone are locked, so that legalizing moves only
 # new and resized ones.

@@ -35,6 +35,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
+source flow/hold_chains.tcl
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

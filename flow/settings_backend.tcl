@@ -10,13 +10,19 @@ set fast_liberty_files [lmap path $liberty_files {string map {_SS_ _FF_} $path}]
 set port_buffer BUFx2_ASAP7_75t_L
 
 # CLOCK TREE
+# The plan derives these from the register map (plan, clocks). Leaves take
+# the smaller buffers, the upper levels and the root the larger ones, and the
+# tree builder sizes each by its load.
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx12f_ASAP7_75t_L}
-# Small leaf clusters keep each leaf net short, so that detours in the
-# crowded hub add less skew after routing.
-set clock_cluster_size 20
-set clock_cluster_diameter 25        ;# um
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 32
+set clock_cluster_diameter 60        ;# um
+set clock_gate_pattern ICG*
+set clock_gate_cluster_size 32
+set clock_gate_diameter 60.0         ;# um, width plus height of a group
+set clock_gate_least_flops 16
+set clock_gate_sizes {16 ICGx2_ASAP7_75t_L 64 ICGx5_ASAP7_75t_L}   ;# most flops for each size
 set sram_clock_lead 50               ;# ps ahead of the register mean, the SRAM's hold
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
 
@@ -25,6 +31,8 @@ set setup_margin 10                  ;# ps
 set cts_hold_margin 4                ;# ps, the rest is left to the global routes
 set hold_margin 12                   ;# ps, at both corners
 set hold_buffer_pattern {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}   ;# by delay
+set hold_chain_margin 2              ;# ps that one cell may fall short of the chain it replaces
 
 # GLOBAL ROUTE
 # M1 is left to the cells. Clock trunks keep off M4, which the hub fills, and
@@ -58,5 +66,5 @@ set gds_allow_empty {fakeram_.*}
 
 # ECO
 set eco_source 6_final
-set eco_setup_margin 5               ;# ps
+set eco_setup_margin 22              ;# ps, the sign-off has read 5 to 7 ps more
 set eco_hold_margin 8                ;# ps
