@@ -2,7 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements before any design work, by
-readers who had no part in it, working concrete cases through it. Every
+readers who had no part in it, working concrete cases through it. Rows C1
+and C2 come from the same kind of review of the clock structure of release
+1.1 (clock gates copied by location, sized leaves), given the requirements
+and the changed plan alone. Every
 finding below was fixed in the plan before the RTL was written, or is kept as a
 stated design choice. Row A1 is a later change of the architecture, checked
 the same way against the cases above (mode change, latency bound, input
@@ -32,7 +35,8 @@ R5        medium    One return port held low stops every port and   Kept as a de
 R6        high      A reset input that falls just before an edge    Each domain resets from a registered copy of    ``core_reset``, ``apb_reset``, the four-state
                     while a registered ready is high lets a         its reset input, which also gates every ready,  reset simulation
                     transfer through at the edge that clears the    valid and ``apb_pready``. A transfer accepted
-                    port register.                                  as the reset falls is discarded one edge later.
+                    port register.                                  as the reset falls is discarded one edge
+                                                                    later.
 R7        medium    A swizzle mode change with a write queued       A new mode is applied only with the block       ``swizzle``, model/smem_messages.m
                     sends a later read of the same row to another   empty, every ready held low meanwhile.
                     bank.
@@ -48,9 +52,18 @@ S1        medium    After one four-way conflict, a write on each    A refused re
                     queued, so ``req_ready`` never rises.
 A1        medium    Trial synthesis: the multiplicity computed      Bank ids and the same-bank matrix are computed  ``conflicts``, ``swizzle``, ``workload``
                     behind the port register lies on the            at the inputs and stored in the port register.  (``read_latency_cycles``), model/smem_pipeline.m
-                    ``req_ready`` path, and ahead of it misses the  A tile takes its mode at acceptance, and a mode
-                    input budget by 278 ps.                         change waits only for the port registers and
-                                                                    the queue to empty.
+                    ``req_ready`` path, and ahead of it misses the  A tile takes its mode at acceptance, and a
+                    input budget by 278 ps.                         mode change waits only for the port registers
+                                                                    and the queue to empty.
+C1        medium    Counted from the clock at the ``clk`` pin, a    None in the plan. Port budgets count from the   sign-off ``clocks`` and ``slack`` of release
+                    return output needs 1.05 x (I + 120) + 375 +    mean clock arrival at the registers (reference  1.1
+                    30 <= 937 ps, so an insertion delay I over      pin of the constraints), so I cancels and only
+                    387 ps at SS fails, and ``tst_`` input hold     a register's distance from the mean counts,
+                    misses by 12 ps at I = 370 ps.                  which the sign-off holds within 5% of the
+                                                                    period. The plan now says so.
+C2        low       "Every chain inverts" is false for a chain of   The documents state that each link inverts and  ``make check-scan``, which takes each chain's
+                    even length: a 1 shifted into a ``clk`` chain   that a chain inverts end to end only at odd     polarity from its length
+                    of 1,236 flip-flops comes out as 1.             length.
 ========  ========  ==============================================  ==============================================  ==============================================
 
 Notes that were not faults:
@@ -61,3 +74,15 @@ Notes that were not faults:
   early. It must be checked after the clock tree.
 - Logic power may be nearer 90 mW than 60 mW, which would raise the IR estimate
   from about 9 to 13 mV of the 15.8 mV limit.
+
+Notes from the review of the clock structure that were not faults:
+
+- After the gates are copied, the stall reaches about 460 gate enables
+  instead of 80. The gating checks are part of the sign-off's slack.
+- With the macro's typical-only view derated by 10% and 8 ps of uncertainty,
+  SRAM hold at FF needs about 63 ps, so one hold cell on each SRAM input is
+  still expected.
+- The 45 ps clock slew at TT is derived from a ratio. ``make check-clock``
+  measures it at TT on the routed design.
+- CI proves the placed netlist, which has no gate copies yet. The sign-off's
+  equivalence checks prove the final netlist, copies included.

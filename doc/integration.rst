@@ -157,8 +157,9 @@ Scan
 
 - 17 chains: 16 on ``clk`` of 1,236 flip-flops each (``scan_in[15:0]`` to
   ``scan_out[15:0]``) and one on ``pclk`` of 43 (``scan_in[16]`` to
-  ``scan_out[16]``). Every chain inverts, because the scan flip-flops have only
-  an inverted output. The flow writes the order of each chain to
+  ``scan_out[16]``). Each link inverts, because the scan flip-flops have only
+  an inverted output, so the 16 chains on ``clk`` (even length) return the
+  shifted data true and the ``pclk`` chain (43) returns it inverted. The flow writes the order of each chain to
   ``build/pnr/scan_chains.txt``.
 - Shift runs at 100 MHz with ``scan_en`` high. Chains 0 to 15 are ordered by
   the leaves of the clock tree, so adjacent flip-flops share their clock path.

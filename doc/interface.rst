@@ -75,8 +75,9 @@ and the block never makes its own ready depend on the valid of the same port in
 the same cycle.
 
 Scan chains 0 to 15 are on ``clk`` and chain 16 on ``pclk``. In the RTL the
-scan outputs are tied low and the chains are stitched during layout. Every
-chain inverts, because the scan flops have only an inverted output.
+scan outputs are tied low and the chains are stitched during layout. Each link
+inverts, because the scan flops have only an inverted output, so a chain
+returns the shifted data inverted only when its length is odd.
 
 Addressing and banks
 --------------------

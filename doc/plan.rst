@@ -121,12 +121,14 @@ stall to replay and gates       500    skid flags, AND, fanout to 80 gates and 1
 I to SRAM                       150    replay mux, channel wire, 55 ps setup
 SRAM to T                       440    240 ps macro, 100 um, one-hot lane select
 T to O                          290    transpose mux, 200 um, skid mux
-O to port                       450    120 ps inside, 375 ps outside
+O to port                       495    120 ps inside, 375 ps outside
 ``qN_ready`` to O and skid      480    375 ps outside, enable of 2 clock gates per port
 ==============================  =====  ==================================================
 
 The estimates all leave more than 400 ps, the issue stage and the stall being
-the longest. Placed and routed figures are in runs/.
+the longest. Port budgets count from the mean clock arrival at the registers,
+so the insertion delay of the tree cancels at the ports, and only a port
+register's distance from that mean counts. Placed and routed figures are in runs/.
 
 RTL freeze
 ----------
@@ -271,27 +273,108 @@ Clocks
 ------
 
 ``clk`` enters the west edge just above the SRAM row, and the root buffer of
-its tree sits at the hub. The SRAM clock pins are hung on the register tree
-50 ps ahead of the register mean at SS, where the tree is built, to absorb
-most of the macro's 50 ps hold without buffer chains. The lead is made of cell
-and wire delay, so it scales with the corner. On the routed and extracted
-design of run F3 it is 55 to 70 ps at SS and 33 to 43 ps at FF. At FF the rest
-of the hold is padded on the SRAM inputs with one hold buffer each (560). A
-lead of 50 ps at FF would, by the ratio of the two corners' delays, put the
-SRAM clocks about 80 ps ahead at SS, which the SRAM input paths would pay in
-setup.
-Slew at register clock pins stays under 60 ps at TT. ``pclk`` enters the east
-edge and clocks only the APB slave and its side of the crossings.
+its tree sits at the hub. ``pclk`` enters the east edge and clocks only the
+APB slave and its side of the crossings (43 flip-flops, two levels).
+
+Register map
+~~~~~~~~~~~~
+
+The tree is planned from the placed design, whose clock sinks are:
+
+=======================  =====  ======  ===========================================
+Registers                Gates  Flops   Where
+=======================  =====  ======  ===========================================
+return O and skid        64     8,192   north and south edges, 128 in about 13 x 12 um
+transpose T              8      1,024   hub
+intake lanes             16     2,224   west and east edges
+queue lanes and tiles    45     5,740   scattered over the hub and the rows, a
+                                        lane's 139 over about 130 x 130 um
+bank and replay          8      1,120   scattered, about 100 x 110 um each
+intake request, tiles    3      175     west edge
+free registers                  1,301   control, issue, counters, crossings
+SRAM clock pins                 8       in the channels
+=======================  =====  ======  ===========================================
+
+Of the 19,776 flip-flops on ``clk``, 18,475 sit behind 144 clock gates. In
+release 1.0 each gate sat where the placer put it and the tree builder gave
+each gated net a tree of its own. A gate was reached up to 157 ps before the
+last register, so gated and free neighbours parted near the root, and the
+worst paths carried up to 40% of the period as insertion delay. With 5% OCV
+on both clock paths, the uncommon part of a 370 ps insertion costs up to
+35 ps of hold at SS, which most of the 6,400 hold cells of 1.0 paid for.
+
+Leaf clusters
+~~~~~~~~~~~~~
+
+A ``SDFHx1`` clock pin is 0.46 fF. A leaf of 32 flip-flops within 60 um
+(width plus height) loads its driver with about 15 fF of pins and 10 to 15 fF
+of wire. A ``BUFx4f`` or an ``ICGx5`` drives that with a slew near 70 ps at
+SS. Release 1.0 read 28.9 ps at TT against a 45 ps aim at SS, or 0.64 of it,
+so a 70 ps aim at SS gives about 45 ps at TT, within the 60 ps limit. Larger
+leaves than the 20 flip-flops within 25 um of 1.0 halve the leaf count, and
+the slew aim lets one cell drive a leaf without a buffer below it.
+
+Clock gates by location
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the tree is built, each gate's registers are split by place into
+groups of at most 32 flip-flops within 60 um, halving the longer side at the
+median. A group under 16 flip-flops joins the nearest group of the same gate,
+because a gate's clock pin (2.1 fF) costs as much as four flip-flops' and a
+clone would save no wire. Each group gets its own copy of the gate at its
+centre, with the same enable and test enable, so scan shift still opens every
+gate. A gate over 16 flip-flops is an ``ICGx5``, a smaller one an ``ICGx2``,
+and neither is resized later. On the placed design this gives 719 gates:
+
+- the return, transpose and intake gates split into groups of 16 to 32 within
+  their own area, so a gated leaf is a gate that drives its flip-flops;
+- the queue and bank gates split into regional groups, some of them merged
+  and wider than a leaf, which the tree builder buffers below the gate.
+
+Gated and free registers in one region then share the tree down to the
+level above the leaf, and a gate is reached about one cell delay before its
+registers instead of 157 ps.
+
+Levels and delay
+~~~~~~~~~~~~~~~~
+
+About 720 gated leaves and 40 free ones make about 760 leaves. With fanouts of
+8 to 12 above them, two upper levels and the root cover the die, and the trunk
+from the west edge to the hub takes one or two more buffers over about 130 um
+on M5 to M7. Leaves use ``BUFx4f`` to ``BUFx8`` and the upper levels
+``BUFx12f``, and the tree builder sizes each cell by its load. A register is
+then 6 to 8 cells from the port. At SS a level costs 30 to 40 ps of cell and
+wire, so the insertion delay is expected at 250 to 320 ps, against 330 to 420 ps
+in 1.0, with about 700 buffers and 719 gates against 2,769 buffers and 144
+gates. The skew limit stays at 15 ps for the tree, with what routing adds on
+top.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAM clock pins are hung on the register tree 50 ps ahead of the register
+mean at SS, where the tree is built, to absorb most of the macro's 50 ps hold
+without buffer chains. The lead is made of cell and wire delay, so it scales
+with the corner. On the routed and extracted design of run F3 it was 55 to
+70 ps at SS and 33 to 43 ps at FF. At FF the rest of the hold is padded on the
+SRAM inputs with one hold buffer each. A lead of 50 ps at FF would, by the
+ratio of the two corners' delays, put the SRAM clocks about 80 ps ahead at SS,
+which the SRAM input paths would pay in setup.
+Slew at register clock pins stays under 60 ps at TT.
+
+Scan
+~~~~
 
 Every register is a scan flip-flop (``SDFH``, which has only an inverted
-output, so every chain inverts). The chains are stitched after the first
+output, so each link inverts and a chain of odd length inverts end to end). The chains are stitched after the first
 global placement and again after the clock tree is built: 16 chains on ``clk``
 of 1,236 flip-flops each and one on ``pclk``. Flip-flops are ordered by the net
 at their clock pin (a clock gate's output before the tree, a leaf of the tree
 after it), leaves under one branch of the tree follow one another, and each
 group is taken in serpentine order. Neighbours in a chain then share their
 clock path, so a scan link needs no hold buffer unless it crosses between
-groups. No chain ends on a synchronizer's first stage. Clock gates take
+groups. Gate copies are made before the tree, so the chains follow them. No
+chain ends on a synchronizer's first stage. Clock gates and their copies take
 ``scan_en`` on their test enable.
 
 Threshold voltages
