@@ -14,12 +14,19 @@ set_dont_use $dont_use_cells
 unset_dont_use $hold_buffer_pattern
 
 # GLOBAL ROUTE
+set block [ord::get_db_block]
 set_routing_layers -signal $route_layers -clock $clock_route_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 # Without -allow_congestion the router stops here if the routes do not fit
-# their tracks.
+# their tracks. Markers of the placement's congestion estimate are dropped
+# first, because a route that ends with no overflow stores none of its own and
+# its report would list the old ones.
+set marker_category [$block findMarkerCategory "Global route"]
+if {$marker_category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $marker_category
+}
 global_route -congestion_report_file $pnr_dir/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 read_layout_constraints 1

@@ -364,7 +364,11 @@ Left open
 - Hold buffers on functional and port paths (5,500 of 6,408) stay as the
   repair made them, including 1,423 links with two to five buffers.
 - The hub's lower half asks for up to 145% of what detailed routing can fill.
-- Two mutants survive, each changing only behaviour that the interface
-  document now leaves free.
+- Three mutants survive in the sign-off's draw of F3 and of the release run
+  (``g_bank[4].u_bank.replay_write`` stuck at 0, ``g_return[1].u_return.deliver``
+  stuck at 1, ``g_bank[5].u_bank.access`` stuck at 1), each changing only
+  behaviour that the interface document leaves free: a write repeated under a
+  stall carried out as a read, the payload of a port while valid is low, and
+  the cycles in which an SRAM is enabled.
 - The power-up reset order rests on the integrator; the RTL does not enforce
   it.
