@@ -44,7 +44,7 @@ final: $(PNR_DIR)/6_final.gds
 # ECO
 # Repairs the last violations on the extracted final layout, routes the
 # touched nets again and writes its own database, DEF and GDS.
-ECO_INPUTS = flow/eco.tcl flow/hold_chains.tcl flow/stream_gds.py $(BACKEND_INPUTS) $(CELL_GDS) $(PNR_DIR)/6_final.odb
+ECO_INPUTS = flow/eco.tcl flow/hold_chains.tcl flow/vt_recovery.tcl flow/stream_gds.py $(BACKEND_INPUTS) $(CELL_GDS) $(PNR_DIR)/6_final.odb
 
 $(PNR_DIR)/7_eco.inputs: $(PNR_DIR)/6_final.gds always-check
 	$(call hash_inputs,$(ECO_INPUTS))

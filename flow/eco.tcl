@@ -29,11 +29,16 @@ foreach corner $corners {
 report_corners "eco start"
 
 # The cells and the pins of every net as they stand, to find what the
-# repairs touch.
+# repairs touch. A cell is known by its footprint, since the flavours of a
+# cell have the same pins and a swap between them needs no new wire.
+proc footprint {master} {
+    return [regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {}]
+}
+
 proc snapshot {} {
     set cells [dict create]
     foreach inst [$::block getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        dict set cells [$inst getName] [list [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]]
     }
     set nets [dict create]
     foreach net [$::block getNets] {
@@ -59,12 +64,16 @@ repair_timing -hold -hold_margin $eco_hold_margin
 source flow/hold_chains.tcl
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# LEAKAGE AND INTERNAL POWER
+set setup_margin_ps $eco_setup_margin
+source flow/vt_recovery.tcl
+
 # Cells that the repairs left alone are locked, so that legalizing moves only
 # new and resized ones.
 set unchanged {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [footprint [$inst getMaster]]
             && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend unchanged $inst

@@ -29,7 +29,8 @@ foreach vt $vt_flavors {
 lappend cell_lefs $platform_dir/lef/$sram_master.lef
 lappend liberty_files $platform_dir/lib/NLDM/$sram_master.lib
 # Sizing left free moves nine cells in ten to RVT and loses the speed that LVT
-# was chosen for, so RVT stays out until hold repair.
+# was chosen for, so RVT stays out until hold repair and the ECO's swaps by
+# slack.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* DFFL* *_ASAP7_75t_R}
 
 # FLOORPLAN

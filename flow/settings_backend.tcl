@@ -68,3 +68,4 @@ set gds_allow_empty {fakeram_.*}
 set eco_source 6_final
 set eco_setup_margin 22              ;# ps, the sign-off has read 5 to 7 ps more
 set eco_hold_margin 8                ;# ps
+set vt_swap_slack 80                 ;# ps of setup at SS from which logic tries RVT
