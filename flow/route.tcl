@@ -27,6 +27,7 @@ set marker_category [$block findMarkerCategory "Global route"]
 if {$marker_category ne "NULL"} {
     odb::dbMarkerCategory_destroy $marker_category
 }
+file delete -force $pnr_dir/5_route_congestion.rpt
 global_route -congestion_report_file $pnr_dir/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 read_layout_constraints 1
@@ -64,9 +65,13 @@ puts "antennas: $antenna_count nets over the ratio after global route"
 # The router has kept every gcell edge within its real tracks, or it would
 # have stopped. The report lists the edges above the adjusted capacity, which
 # detailed routing can still use.
-set channel [open $pnr_dir/5_route_congestion.rpt r]
-set report [read $channel]
-close $channel
+# A route with no edge above the adjusted capacity writes no report.
+set report {}
+if {[file exists $pnr_dir/5_route_congestion.rpt]} {
+    set channel [open $pnr_dir/5_route_congestion.rpt r]
+    set report [read $channel]
+    close $channel
+}
 set crowded 0
 set excess 0
 foreach {match tracks} [regexp -all -inline {congestion:(\d+)} $report] {
