@@ -142,6 +142,7 @@ clean-pnr:
 
 # BACK END
 include flow/backend.mk
+include flow/clock_report.mk
 include flow/views.mk
 
 # OWN CHECKS

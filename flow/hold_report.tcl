@@ -1,8 +1,8 @@
 # HOLD ENDS BY CLASS
 # Ends that miss hold before its repair, by what they are: a scan link
 # inside one clock group (both flops on one leaf net), a scan link across
-# groups, a scan input from its port, a functional data pin, or an SRAM
-# input. The worst end of each class is taken apart: the clock skew as
+# groups, a scan input from its port, a functional data pin, an SRAM input
+# or an output port. The worst end of each class is taken apart: the clock skew as
 # derated, the share of it that the derates make on the uncommon clock
 # path, the uncertainty and the cell's own hold time.
 
@@ -31,9 +31,13 @@ proc scan_source {pin} {
 }
 
 proc hold_class {pin_name} {
+    if {[get_ports -quiet $pin_name] ne {}} {
+        return output_port
+    }
     set pin [get_pins $pin_name]
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} {
+    # The SRAM's Liberty does not mark it a macro.
+    if {[get_property $cell ref_name] eq $::sram_master} {
         return sram_input
     }
     if {[lindex [split $pin_name /] end] ne "SI"} {
@@ -94,7 +98,7 @@ foreach line [split $text "\n"] {
         dict lappend hold_ends [hold_class $pin_name] [list $slack $pin_name]
     }
 }
-foreach class {scan_inside_group scan_across_groups scan_port functional sram_input} {
+foreach class {scan_inside_group scan_across_groups scan_port functional sram_input output_port} {
     if {![dict exists $hold_ends $class]} {
         puts "hold class $class: 0 ends"
         continue
