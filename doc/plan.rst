@@ -349,6 +349,13 @@ in 1.0, with about 700 buffers and 719 gates against 2,769 buffers and 144
 gates. The skew limit stays at 15 ps for the tree, with what routing adds on
 top.
 
+The routed and extracted layout of run G3 has 692 buffers (407 ``BUFx4f``, 89
+``BUFx6f``, 7 ``BUFx8``, 189 ``BUFx12f``) and 719 gates (686 ``ICGx5``, 33
+``ICGx2``) on at most 8 levels, 340 um2 of clock cells against 780 um2 in
+1.0. The insertion delay at SS is 301 to 361 ps (mean 325 ps), against 336 to
+386 ps (mean 367 ps). The tree step had read 282 to 319 ps on placement
+estimates, and the routed clock wires add the rest. Run records are in runs/.
+
 SRAM clocks
 ~~~~~~~~~~~
 
