@@ -103,7 +103,6 @@ proc gate_master {flops} {
 }
 
 set clones 0
-set groups_of_gates {}
 foreach gate $gates {
     set out_net [[$gate findITerm GCLK] getNet]
     set sinks {}
@@ -114,7 +113,6 @@ foreach gate $gates {
     }
     set groups [split_sinks $sinks $clock_gate_cluster_size $gate_diameter]
     set groups [merge_small_groups $groups $clock_gate_least_flops]
-    lappend groups_of_gates [llength $groups]
     $gate swapMaster [gate_master [llength [lindex $groups 0]]]
     place_near $gate [group_centre [lindex $groups 0]]
 
