@@ -68,20 +68,22 @@ Clocks
 (10 ns) the east edge. The two are asynchronous, and every crossing is inside
 the block. Port budgets count from the mean arrival of the clock at the
 block's registers, so the top must balance its own registers at the block's
-ports to that latency. Insertion delay on the routed, extracted block (run F3).
-The means are the sign-off's, midway between the early and late arrivals. The
-ranges at SS and FF are the flow's, and at TT the project's clock check's:
+ports to that latency. Insertion delay on the routed, extracted block of
+release 1.1 (run G3, ``make clock-report``), midway between the early and late
+arrivals:
 
 ======  =========================  ====================  ==========================
 Corner  Mean at the registers      Registers             SRAM clock pins
 ======  =========================  ====================  ==========================
-SS      370.5 ps                   336.2 to 386.1 ps     55.4 to 70.1 ps ahead
-TT      282.2 ps                   278.2 to 316.2 ps     51.9 ps ahead on average
-FF      233.6 ps                   214.7 to 248.1 ps     32.8 to 43.2 ps ahead
+SS      324.8 ps                   301.3 to 361.4 ps     46.7 to 55.4 ps ahead
+TT      243.7 ps                   225.3 to 270.7 ps     34.0 to 43.0 ps ahead
+FF      199.0 ps                   182.7 to 220.6 ps     27.4 to 36.3 ps ahead
 ======  =========================  ====================  ==========================
 
-At TT the 144 clock gates' mean arrivals spread by 32.6 ps, and the registers
-on port paths lie within 26.2 ps of the mean at every corner (the
+The same report on release 1.0 gives means of 366.7, 277.7 and 228.7 ps, so a
+top that balanced to 1.0 must move its clock 30 to 42 ps earlier. At TT
+the 719 clock gates' mean arrivals spread by 41.6 ps, and the registers on
+port paths lie within 36.2 ps of the mean at every corner (the
 sign-off's port skew).
 
 The timing models carry the latency as their clock tree paths. Their setup
@@ -159,8 +161,8 @@ Scan
   ``scan_out[15:0]``) and one on ``pclk`` of 43 (``scan_in[16]`` to
   ``scan_out[16]``). Each link inverts, because the scan flip-flops have only
   an inverted output, so the 16 chains on ``clk`` (even length) return the
-  shifted data true and the ``pclk`` chain (43) returns it inverted. The flow writes the order of each chain to
-  ``build/pnr/scan_chains.txt``.
+  shifted data true and the ``pclk`` chain (43) returns it inverted. The flow
+  writes the order of each chain to ``build/pnr/scan_chains.txt``.
 - Shift runs at 100 MHz with ``scan_en`` high. Chains 0 to 15 are ordered by
   the leaves of the clock tree, so adjacent flip-flops share their clock path.
 

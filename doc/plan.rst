@@ -332,8 +332,10 @@ and neither is resized later. On the placed design this gives 719 gates:
   and wider than a leaf, which the tree builder buffers below the gate.
 
 Gated and free registers in one region then share the tree down to the
-level above the leaf, and a gate is reached about one cell delay before its
-registers instead of 157 ps.
+level above the leaf. A gate that drives its flip-flops is reached one cell
+delay before them. A merged group with buffers below its gate is reached
+earlier, up to 119 ps before its last register on run G3, against 157 ps for
+the gates of 1.0.
 
 Levels and delay
 ~~~~~~~~~~~~~~~~

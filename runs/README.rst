@@ -17,6 +17,11 @@ F2     e642d3e   5           ECO, GDS      +27.2   0        +12.5  0         0  
 F3     aca0902   5           sign-off      +58.1   0        +12.4  0         0      81,061  13,048 cells                closure.rst
 R1     62dd5b5   5           sign-off      +58.1   0        +12.4  0         0      81,061  13,048 cells                closure.rst
 1.0    84ab3f9   5           release       +58.1   0        +12.4  0         0      81,061  13,048 cells                release_1_0.rst
+CT     (3)       5           clock tree    n/a     n/a      n/a    n/a       n/a    n/a     n/a                         release_1_1.rst
+G1     (3)       5           ECO, GDS      +17.8   0        +13.2  0         0      77,437  12,491 cells                release_1_1.rst
+G2     501d9b1   5           ECO, GDS      +36.5   0        +13.1  0         0      76,919  12,482 cells                release_1_1.rst
+G3     d18e026   5           ECO, GDS      +23.1   0        +13.1  0         0      76,919  12,482 cells                release_1_1.rst
+R11    8303b70   5           sign-off      +26.3   0        +12.4  0         0      76,919  12,482 cells                release_1_1.rst
 =====  ========  ==========  ============  ======  =======  =====  ========  =====  ======  ==========================  ==============================
 
 Runs F1 and F3 give the sign-off's worst setup (func, SS) and hold (FF), and
@@ -35,3 +40,14 @@ allowed to exceed the adjusted capacity, with 7,969 gcells above the
 adjustment of 0.25. Every one of them still has free tracks.
 
 (2) An RTL version before the first commit, whose paths decided the change A1.
+
+(3) Trials CT1 to CT12: the clock tree step of commit 501d9b1 with its
+settings changed by hand for each, on the placed design of 1.0. Their figures
+are in the record. G1 is the same flow before the
+hold-chain step and the ECO's setup margin of 22 ps were added.
+
+Runs G1 to G3 give the flow's own figures after the ECO (setup at SS, hold at
+FF), and R11 the sign-off's (func, SS and FF). R11 is the whole flow and
+sign-off from a clean clone of 8303b70 with ``--record``, with the layout of
+G3, and ends with SIGNOFF PASS. The power and area of G2 and G3 are the sign-off's, from runs of its
+placement, power and slack checks alone (85.036 mW and 83.865 mW).

@@ -9,65 +9,76 @@ ASAP7 with M8 and M9 removed, for a 937 ps (1.067 GHz) core clock.
 
 ![Routed design](doc/images/routed_small.png)
 
-The picture is the routed design of run F3, drawn by `make picture-routed`
-(full size in `doc/images/routed.png`, the placed design in
-`doc/images/placed_small.png`): SRAMs in four mirrored pairs at mid-height,
-the hub between the second and third pair, and the keep-out at the northeast
-corner. The grid's M7 straps are the vertical stripes.
+The picture is the routed design of run G3, the layout of release 1.1,
+drawn by `make picture-routed` (full size in `doc/images/routed.png`, the
+placed design in `doc/images/placed_small.png`): SRAMs in four mirrored pairs
+at mid-height, the hub between the second and third pair, and the keep-out at
+the northeast corner. The grid's M7 straps are the vertical stripes.
 
 ## Status
 
-**Release 1.0 is signed off.** It is the design of commit 84ab3f9 (tag
-`v1.0`): `make signoff SIGNOFF_ARGS=--release` from a clean clone of that
-commit rebuilt everything and ended with `SIGNOFF PASS smem: 29 passed; not
-applicable: lock, frozen, antenna, levels, faults`, and every project check of
-`make check-own` passed ([runs/release_1_0.rst](runs/release_1_0.rst)). Lock
-had nothing to compare in the clone (no locked limits beside it) and passes
-in the working checkout, antenna has no rules in the kit, and DRC ran on 96 of
-the die's 480 windows, as the sign-off samples a die of this size. The run
-took 2 h 12 min, most of it the timing audit, which searches the paths of each
-of the 6,511 ports twice per mode.
+**Release 1.0 is signed off** and stays the signed-off release until 1.1
+passes its release run. It is the design of commit 84ab3f9 (tag `v1.0`),
+whose record is [runs/release_1_0.rst](runs/release_1_0.rst). To rebuild it,
+clone the repository, check out `v1.0` (or 84ab3f9), give it an empty build
+folder and run `make signoff SIGNOFF_ARGS=--release`. The flow of that commit
+makes the layout of run F3 again, byte for byte. Make the clone where no
+locked limits lie beside it, as the 1.0 release run was made: the locked
+limits now hold the goals of 1.1, which 1.0 does not meet, so the lock and
+goals checks would fail there.
 
-The release has the layout of run F3 (flow of commit aca0902), rebuilt byte for
-byte in runs R1 and 1.0. F3's own whole sign-off failed only gate simulation
-from one random start, because the bench released the core reset before the
-APB side was reset; the interface now states the power-up reset order (see
-[runs/closure.rst](runs/closure.rst)). CI passes (7 steps, 937 s, at commit
-3e9cbde). The figures below are those of the release run unless the run
-column names another.
+**Release 1.1 is a candidate, not yet released.** It keeps the frozen RTL
+(93fb3f6), the outline, the pins, the pin order and the SRAM places of 1.0,
+and has a clock tree planned from the register map (clock gates copied by
+the places of their registers, leaf clusters of 32, buffers sized by level),
+hold chains made one cell, and an ECO that moves logic with setup slack to
+spare to RVT. The plan's clock section derives the tree, and
+[runs/release_1_1.rst](runs/release_1_1.rst) records the trials and runs.
+The whole flow and sign-off from a clean clone of commit 8303b70 with the
+locked limits beside it (run R11, `make signoff SIGNOFF_ARGS=--record`)
+made the layout of G3 again and ended with `SIGNOFF PASS smem: 29 passed;
+not applicable: frozen, antenna, levels, faults, record`, with both goals of
+1.1 met (83.9 mW, 12,482 um2), setup +26.3 ps at SS and hold +12.4 ps at FF,
+and every project check of `make check-own` passed. The run under the
+release bars (`SIGNOFF_ARGS=--release` from a clean clone) has not been made
+yet, so 1.1 is not released and 1.0 stays the signed-off release. CI passes
+(7 steps, about 12 minutes, at commit 73b729b). The figures below are those
+of R11 unless the run column names another.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup after placement | WNS no worse than -47 ps at SS | +9.2 ps, TNS 0 | T2 (57ed0eb) |
-| Core clock, setup | 937 ps at SS, 5% OCV, 30 ps uncertainty | +58.1 ps (func, SS) | 1.0, sign-off |
-| Hold | at SS, TT and FF, 8 ps uncertainty | +12.4 ps (FF) | 1.0, sign-off |
-| Slack in both modes, three corners | no negative slack | 36 of 36 items pass | 1.0, sign-off |
-| Read throughput | at least 1000 tiles in 1,000 cycles | 1000 | 1.0, sign-off bench (`+test=workload`) |
-| Write throughput | at least 1000 tiles in 1,000 cycles | 1000 | 1.0, sign-off bench (`+test=workload`) |
-| Read latency, conflict-free | at most 8 cycles | 7 | 1.0, sign-off bench (`+test=workload`) |
-| Instances after synthesis | about 50,000 (`QUEUE_DEPTH` 2 to 5) | 50,786 at depth 5 | 93fb3f6 |
-| Instances after layout | | 81,061 logic cells (6,408 hold buffers), 7,376 taps, 8 SRAMs | F3 |
-| Outline | 1.2 : 1, 46% utilization at floorplan | 238.788 x 198.990 um, 46.0% | F3 |
-| Die area at RTL freeze | at most 47,520 um2 | 47,516 um2 | 1.0, sign-off goals |
-| Keep-out | 15 x 15 um at the northeast corner, no cells, no M1 to M5 | held | F3, floorplan check |
-| Worst vertical cut through the SRAM row | under 70% of M4 and M6 tracks | 67.6% at placement | T2 |
-| Grid track share, M6 and M7 | at most 15% and 40% | M6 13.1%, M7 33.8% | F3, `make check-grid` |
-| M7 feed points | at most 40 um apart | VDD 28.2 um, VSS 28.5 um | F3, `make check-feeds` |
-| Shapes on M8, M9, V7, V8 in the GDS | none | none | F3, `make check-upper-layers` |
-| SLVT share | at most 35% of cells | 6.2% of 81,061 cells | F3, `make check-vt` |
-| Static IR drop (estimate, 3 mW per SRAM) | at most 2.5% per rail | worst rail 10.3 mV (1.64%); F3: VDD 10.4 mV (1.65%), VSS 9.7 mV (1.54%) | 1.0 and F3, sign-off |
-| Register clock slew at TT | at most 60 ps | 28.9 ps | F3, `make check-clock` |
-| Scan | 16 chains on `clk`, one on `pclk` | 16 x 1,236 and 43, shift simulation passes | F3, `make check-scan` |
-| DRC | no marker beyond the rules that stock blocks break | 0 on 96 of 480 windows | 1.0, sign-off |
-| Gate simulation, final netlist | every run from every start | 24 of 24 (F3 before the reset-order fix: 16 of 24) | 1.0, sign-off |
+| Target | Specification | 1.0 | 1.1 | Run |
+|---|---|---|---|---|
+| Core clock, setup after placement | WNS no worse than -47 ps at SS | +9.2 ps, TNS 0 | same placement | T2 (57ed0eb) |
+| Core clock, setup | 937 ps at SS, 5% OCV, 30 ps uncertainty; +20 ps kept | +58.1 ps (func, SS) | +26.3 ps (func, SS) | 1.0; R11 |
+| Hold | at SS, TT and FF, 8 ps uncertainty; +8 ps kept at FF | +12.4 ps (FF) | +12.4 ps (FF) | 1.0; R11 |
+| Slack in both modes, three corners | no negative slack | 36 of 36 items pass | 36 of 36 items pass | 1.0; R11 |
+| Workload power at SS, SRAMs at 3 mW | at most 85.0 mW (goal of 1.1) | 88.1 mW | 83.9 mW | 1.0; R11 |
+| Logic cell area | at most 12,600 um2 (goal of 1.1) | 13,048 um2 | 12,482 um2 | 1.0; R11 |
+| Read throughput | at least 1000 tiles in 1,000 cycles | 1000 | 1000 | 1.0; R11 bench (`+test=workload`) |
+| Write throughput | at least 1000 tiles in 1,000 cycles | 1000 | 1000 | 1.0; R11 bench (`+test=workload`) |
+| Read latency, conflict-free | at most 8 cycles | 7 | 7 | 1.0; R11 bench (`+test=workload`) |
+| Instances after synthesis | about 50,000 (`QUEUE_DEPTH` 2 to 5) | 50,786 at depth 5 | same netlist | 93fb3f6 |
+| Instances after layout | | 81,061 logic cells (6,408 hold cells), 7,376 taps, 8 SRAMs | 76,919 logic cells (3,240 hold cells), 7,376 taps, 8 SRAMs | F3; G3 |
+| Clock tree of `clk` | | 2,741 buffers and 144 gates, 10 levels, 336 to 386 ps at SS | 692 buffers and 719 gates, 8 levels, 301 to 361 ps at SS | F3; G3, `make clock-report` |
+| Outline | 1.2 : 1, 46% utilization at floorplan | 238.788 x 198.990 um, 46.0% | same | F3; G3 |
+| Die area at RTL freeze | at most 47,520 um2 | 47,516 um2 | 47,516 um2 | 1.0; R11 |
+| Keep-out | 15 x 15 um at the northeast corner, no cells, no M1 to M5 | held | held | floorplan check |
+| Worst vertical cut through the SRAM row | under 70% of M4 and M6 tracks | 67.6% at placement | same placement | T2 |
+| Grid track share, M6 and M7 | at most 15% and 40% | M6 13.1%, M7 33.8% | M6 13.1%, M7 33.8% | F3; G3, `make check-grid` |
+| M7 feed points | at most 40 um apart | VDD 28.2 um, VSS 28.5 um | VDD 28.2 um, VSS 28.5 um | F3; G3, `make check-feeds` |
+| Shapes on M8, M9, V7, V8 in the GDS | none | none | none | F3; G3, `make check-upper-layers` |
+| SLVT share | at most 35% of cells | 6.2% | 1.2% | F3; G3, `make check-vt` |
+| Static IR drop (estimate, 3 mW per SRAM) | at most 2.5% per rail | worst rail 10.3 mV (1.64%) | VDD 10.8 mV (1.72%), VSS 10.4 mV (1.65%) | 1.0; R11 |
+| Register clock slew at TT | at most 60 ps | 28.9 ps | 54.6 ps | F3; G3, `make check-clock` |
+| Scan | 16 chains on `clk`, one on `pclk` | 16 x 1,236 and 43, shift simulation passes | the same | F3; G3, `make check-scan` |
+| DRC | no marker beyond the rules that stock blocks break | 0 on 96 of 480 windows | 0 on 96 of 480 windows | 1.0; R11 |
+| Gate simulation, final netlist | every run from every start | 24 of 24 | 24 of 24 | 1.0; R11 |
 
 Runs are listed in [runs/README.rst](runs/README.rst). F3 is the layout of
-commit aca0902 (scan chains ordered by the clock tree's leaves and branches),
-R1 the same layout rebuilt and signed off from a clean clone of 62dd5b5, and
-1.0 the release run. Figures marked F3 come from the same layout, by the
-project's own checks (which gave the same figures in R1 and 1.0) or F3's
-sign-off. F3 and R1 are recorded in [runs/closure.rst](runs/closure.rst). The first full pass is
-[runs/first_full_pass.rst](runs/first_full_pass.rst).
+release 1.0 and G3 that of 1.1 (flow of commit d18e026). R11 is the whole
+flow and sign-off of 1.1 from a clean clone of commit 8303b70 with `--record`,
+which made the layout of G3 again. Figures marked G3 come from that layout, by
+the project's own checks or `make clock-report`. The figures of the 1.0
+column are those of the 1.0 release run unless the run column names another.
 
 The RTL is frozen at commit 93fb3f6. The frozen outline is 238.788 x 198.990
 um (47,517 um2).
@@ -82,8 +93,9 @@ mode, and the seven-layer technology files made by `flow/tech.tcl`. The
 abstract, the pin order and the three models are committed in `views/`, and
 the sign-off holds them equal to a new build. `make check-top` places the
 abstract in an empty top in R0 and MX, routes sample pins on every edge and
-compares the port arcs with the block's own timing (at most 6.8 ps apart on
-F3). The integration notes are in [doc/integration.rst](doc/integration.rst).
+compares the port arcs with the block's own timing (at most 5.9 ps apart on
+G3, 6.8 ps on F3). The integration notes are in
+[doc/integration.rst](doc/integration.rst).
 
 ## Layout of the repository
 
@@ -119,6 +131,7 @@ make eco              # clock tree, routing, fill, GDS and the ECO stage
 make views            # hand-off views in build/views; make views-update copies them to views/
 make check-top        # the abstract and models placed and timed in an empty top
 make hold-buffers     # hold buffers of the final layout by class
+make clock-report     # the clock tree by level, insertion delay, worst hold ends, clock power
 make signoff          # all of the above, then the whole sign-off and the own checks
 make check-own        # the project's own checks on the latest layout
 make check-own-bad    # each own check on its bad input, which must fail
