@@ -24,8 +24,8 @@ clone the repository, check out `v1.0` (or 84ab3f9), give it an empty build
 folder and run `make signoff SIGNOFF_ARGS=--release`. The flow of that commit
 makes the layout of run F3 again, byte for byte. Make the clone where no
 locked limits lie beside it, as the 1.0 release run was made: the locked
-limits now hold the goals of 1.1, which 1.0 does not meet, so the lock and
-goals checks would fail there.
+limits now hold the goals of 1.1, which 1.0's own copy lacks, so the lock
+check would fail there.
 
 **Release 1.1 is a candidate, not yet released.** It keeps the frozen RTL
 (93fb3f6), the outline, the pins, the pin order and the SRAM places of 1.0,
