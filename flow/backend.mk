@@ -4,7 +4,7 @@ BACKEND_INPUTS = flow/settings.tcl flow/settings_backend.tcl flow/corners.tcl fl
     $(FUNC_SDC) constraints/clock_reference.tcl /opt/signoff/sdc.tcl $(TECH_OUTPUTS)
 
 # CLOCK TREE, PORT BUFFERS, REPAIR
-CTS_INPUTS = flow/cts.tcl flow/clock_gates.tcl flow/hold_chains.tcl flow/scan.tcl flow/hold_report.tcl tools/backend.mk $(BACKEND_INPUTS) $(PNR_DIR)/3_place.odb
+CTS_INPUTS = flow/cts.tcl flow/clock_gates.tcl flow/hold_chains.tcl flow/scan.tcl flow/hold_report.tcl flow/hold_classes.tcl tools/backend.mk $(BACKEND_INPUTS) $(PNR_DIR)/3_place.odb
 
 $(PNR_DIR)/4_cts.inputs: $(PNR_DIR)/3_place.odb always-check
 	$(call hash_inputs,$(CTS_INPUTS))

@@ -325,54 +325,8 @@ say [format "SRAM clock pins: %d, ahead of the register mean by %.1f to %.1f ps"
     [llength $sram_pins] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 
 # HOLD ENDS BY CLASS
-# The classes of the layout flow's hold report: a scan link inside one clock
-# group (both flops on one leaf net), a scan link across groups, a scan input
-# from its port, a functional data pin, or an SRAM input. Output ports, which
-# that report never met, are a class of their own here.
-proc clock_net_of {cell} {
-    return [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/CLK]]]
-}
-
-# The flop behind a scan input, looking back through buffers and inverters.
-proc scan_source {pin} {
-    for {set depth 0} {$depth < 8} {incr depth} {
-        set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        if {[llength $drivers] == 0} {
-            return {}
-        }
-        set cell [get_cells -of_objects [lindex $drivers 0]]
-        if {[string match "${::scan_flop_prefix}*" [get_property $cell ref_name]]} {
-            return $cell
-        }
-        set inputs [get_pins -of_objects $cell -filter "direction == input"]
-        if {[llength $inputs] != 1} {
-            return {}
-        }
-        set pin [lindex $inputs 0]
-    }
-    return {}
-}
-
-# The SRAM's liberty view does not mark it as a macro, so it is known by its
-# master here.
-proc hold_class {pin_name} {
-    set pin [get_pins $pin_name]
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell ref_name] eq $::sram_master} {
-        return sram_input
-    }
-    if {[lindex [split $pin_name /] end] ne "SI"} {
-        return functional
-    }
-    set source [scan_source $pin]
-    if {$source eq {}} {
-        return scan_port
-    }
-    if {[clock_net_of $source] eq [clock_net_of $cell]} {
-        return scan_inside_group
-    }
-    return scan_across_groups
-}
+# The classes of the layout flow's hold report.
+source flow/hold_classes.tcl
 
 set scan_classes {scan_inside_group scan_across_groups scan_port}
 set hold_classes [concat $scan_classes functional sram_input output_port]

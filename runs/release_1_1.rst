@@ -183,7 +183,8 @@ are now one cell where one cell covers the miss.
 Hold ends by class
 ------------------
 
-Worst end of each class before hold repair at the tree step (ps), 1.0 and G3:
+Worst end of each class before hold repair at the tree step (ps), 1.0 and
+the same layout as G3 in R11:
 
 ====================  =====  =====  ======  ======  ======  =======  ======  ======
 Class                 Ends          Worst           Derates          Hold time
@@ -193,13 +194,14 @@ Class                 Ends          Worst           Derates          Hold time
 scan, one group       0      0      n/a     n/a
 scan, across groups   17     2      -12.1   -2.2    12.1    6.1      3.8     6.6
 scan, from its port   3      2      -33.1   -31.2   34.1    29.7     6.3     12.8
-functional            838    860    -49.4   -60.7   34.0    30.1     4.0     12.4
-SRAM input            0      0      n/a     n/a
+functional            838    808    -49.4   -60.7   34.0    30.1     4.0     12.4
+SRAM input            0      52     n/a     -4.3
 ====================  =====  =====  ======  ======  ======  =======  ======  ======
 
-In both runs the tree step counted SRAM inputs as functional ends, because
-the SRAM's Liberty does not mark it a macro. The class now finds them by
-their cell (commit 8401caa). The derate on the uncommon clock path fell by
+Up to G3 the tree step counted SRAM inputs as functional ends, because the
+SRAM's Liberty does not mark it a macro, so 1.0's 838 functional ends may
+include its SRAM inputs. The class now finds them by their cell (commit
+8401caa), and R11 lists 52 SRAM inputs, the worst at -4.3 ps. The derate on the uncommon clock path fell by
 4 ps at the worst ends, and the scan links across groups nearly vanished. The worst functional ends are still
 the request port registers (``u_intake.req_word``), whose inputs may change at
 the mean clock arrival and share no clock path with it, so the whole derate
