@@ -42,7 +42,7 @@ not applicable: frozen, antenna, levels, faults, record`, with both goals of
 and every project check of `make check-own` passed. The run under the
 release bars (`SIGNOFF_ARGS=--release` from a clean clone) has not been made
 yet, so 1.1 is not released and 1.0 stays the signed-off release. CI passes
-(7 steps, about 12 minutes, at commit 73b729b). The figures below are those
+(7 steps, 16 minutes, in a clean clone of commit 06740db). The figures below are those
 of R11 unless the run column names another.
 
 | Target | Specification | 1.0 | 1.1 | Run |
