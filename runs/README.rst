@@ -22,6 +22,7 @@ G1     (3)       5           ECO, GDS      +17.8   0        +13.2  0         0  
 G2     501d9b1   5           ECO, GDS      +36.5   0        +13.1  0         0      76,919  12,482 cells                release_1_1.rst
 G3     d18e026   5           ECO, GDS      +23.1   0        +13.1  0         0      76,919  12,482 cells                release_1_1.rst
 R11    8303b70   5           sign-off      +26.3   0        +12.4  0         0      76,919  12,482 cells                release_1_1.rst
+1.1    1f2cbad   5           release       +26.3   0        +12.4  0         0      76,919  12,482 cells                release_1_1.rst
 =====  ========  ==========  ============  ======  =======  =====  ========  =====  ======  ==========================  ==============================
 
 Runs F1 and F3 give the sign-off's worst setup (func, SS) and hold (FF), and
@@ -49,5 +50,6 @@ hold-chain step and the ECO's setup margin of 22 ps were added.
 Runs G1 to G3 give the flow's own figures after the ECO (setup at SS, hold at
 FF), and R11 the sign-off's (func, SS and FF). R11 is the whole flow and
 sign-off from a clean clone of 8303b70 with ``--record``, with the layout of
-G3, and ends with SIGNOFF PASS. The power and area of G2 and G3 are the sign-off's, from runs of its
+G3, and ends with SIGNOFF PASS. Release 1.1 is the same layout judged under
+the release bars from a clean clone of 1f2cbad, also SIGNOFF PASS. The power and area of G2 and G3 are the sign-off's, from runs of its
 placement, power and slack checks alone (85.036 mW and 83.865 mW).

@@ -1,5 +1,5 @@
 Release 1.1: a clock tree designed for its load, hold cells at their cause
-========================================================================
+==========================================================================
 
 Release 1.1 keeps the frozen RTL (93fb3f6), the outline, the pins and the
 SRAM places of release 1.0, and changes the clock tree, the hold repair and
@@ -11,9 +11,10 @@ Before and after
 ----------------
 
 Release 1.0 is run F3 (its release run rebuilt the same layout), release 1.1
-is run G3, rebuilt by R11. Power is the sign-off's workload power at SS with
-each SRAM at its assumed 3 mW, setup and hold the sign-off's worst, and the
-tree figures those of ``make clock-report`` on the final layouts.
+is run G3, rebuilt by R11 and by the 1.1 release run. Power is the sign-off's
+workload power at SS with each SRAM at its assumed 3 mW, setup and hold the
+sign-off's worst, and the tree figures those of ``make clock-report`` on the
+final layouts.
 
 ==============================  ========================  ========================
 Figure                          1.0                       1.1
@@ -288,12 +289,77 @@ skew 36.2 ps (1.0: 26.2 ps), clock slew 52.6 ps.
 ``make check-top`` on the views of G3 passed: 45 port arcs placed in R0 and
 MX at SS, TT and FF lie within 5.9 ps of the block's own timing.
 
+Release run
+-----------
+
+Release 1.1 is the design of commit 1f2cbad: the layout of G3 and the
+record of R11, with later commits that changed only documents and two
+report-only parts of the flow (the hold classes moved into one file that the
+tree step and the clock report share, and an unused list dropped from the
+gate copying step). It was built and judged in a fresh clone of that commit,
+with the locked limits beside it and an empty build folder, by ``make signoff
+SIGNOFF_ARGS=--release``: synthesis, the flow, the hand-off views, the whole
+sign-off under the release bars with six cores, and the project's own checks.
+
+The whole make took 1 h 41 min: 11 min for synthesis, the flow and the views,
+1 h 25 min for the sign-off (largest tool 9.5 GB) and 5 min for the own
+checks. This machine ran the flow and sign-off faster than the one of R11.
+The layout and the views came out as R11's: the rebuilt abstract, pin order
+and three timing models equal the committed ones, and the sign-off's figures
+equal runs/signoff.csv. The final DEF of the release run
+(``build/pnr/7_eco.def``) has the SHA-256 sum ``185a85d4...1139e2``, which
+the sign-off's report lists among its inputs. Its lines::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  rebuilt      5 of 5 items passed, 52 s
+    PASS  placement    4 of 4 items passed, 54 s
+    PASS  size         2 of 2 items passed, 62 s
+    PASS  design       14 of 14 items passed, 67 s
+    PASS  structure    7 of 7 items passed, 72 s
+    PASS  grid         7 of 7 items passed, 83 s
+    PASS  crossings    5 of 5 items passed, 210 s
+    PASS  equiv        6 of 6 items passed, 369 s
+    PASS  lvs          7 of 7 items passed, 391 s
+    PASS  rtl          6 of 6 items passed, 432 s
+    PASS  macros       7 of 7 items passed, 433 s
+    PASS  coverage     3 of 3 items passed, 506 s
+    PASS  bench        16 of 16 items passed, 616 s
+    PASS  parasitics   3 of 3 items passed, 684 s
+    PASS  electrical   13 of 13 items passed, 684 s
+    PASS  corners      14 of 14 items passed, 686 s
+    PASS  slack        36 of 36 items passed, 687 s
+    PASS  power        4 of 4 items passed, 1354 s
+    PASS  routing      6 of 6 items passed, 1773 s
+    PASS  ir           2 of 2 items passed, 2037 s
+    PASS  gatesim      24 of 24 items passed, 2349 s
+    PASS  drc          3 of 3 items passed, 2525 s
+    PASS  mutants      2 of 2 items passed, 2563 s
+    PASS  exceptions   3 of 3 items passed, 5097 s
+    PASS  constrained  19 of 19 items passed, 5098 s
+    PASS  clocks       16 of 16 items passed, 5098 s
+    PASS  sdc          23 of 23 items passed, 5109 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... cell_area_um2=12482 wire_length_um=1.5711e+06 power_mw=83.865 setup_slack_ns=0.026333 hold_slack_ns=0.012395 timed_endpoints=91230 ...
+    SIGNOFF PASS smem: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Under the release bars nothing may be open, and record held all 19 items to
+runs/signoff.csv, which R11 wrote. Lock compared the project's limits with the
+locked ones, goals passed both goals of 1.1 (83.865 mW against 85.0 and
+12,482 um2 against 12,600) with the four of the specification, and the same
+three mutants survive, each stated free in the interface document. Setup is
++26.3 ps (func, SS) and hold +12.4 ps (FF), so the margins of +20 and +8 ps
+hold. All 7 targets of ``make check-own`` passed in the same make (scan, reset,
+reset on the netlist, clock slew 54.6 ps at TT, SLVT 1.2%, grid M6 13.1% and
+M7 33.8%, no shape above M7, feed points 28.2 and 28.5 um apart).
+
 Left open
 ---------
 
-- The release run (``--release`` from a clean clone of the commit that holds
-  this record) has not been made, so release 1.0 stays the signed-off release
-  until it passes.
 - The registers on port paths lie up to 36.2 ps from the mean clock arrival
   (1.0: 26.2 ps), within the sign-off's 5% of the period, because gated
   branches arrive later than free ones.

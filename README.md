@@ -17,66 +17,76 @@ the northeast corner. The grid's M7 straps are the vertical stripes.
 
 ## Status
 
-**Release 1.0 is signed off** and stays the signed-off release until 1.1
-passes its release run. It is the design of commit 84ab3f9 (tag `v1.0`),
-whose record is [runs/release_1_0.rst](runs/release_1_0.rst). To rebuild it,
-clone the repository, check out `v1.0` (or 84ab3f9), give it an empty build
-folder and run `make signoff SIGNOFF_ARGS=--release`. The flow of that commit
-makes the layout of run F3 again, byte for byte. Make the clone where no
-locked limits lie beside it, as the 1.0 release run was made: the locked
-limits now hold the goals of 1.1, which 1.0's own copy lacks, so the lock
-check would fail there.
+**Release 1.1 is signed off.** It is the design of commit 1f2cbad (tag
+`v1.1`), whose record is [runs/release_1_1.rst](runs/release_1_1.rst). A
+clean clone of that commit with the locked limits beside it and an empty build
+folder, given `make signoff SIGNOFF_ARGS=--release`, rebuilt the layout of run
+G3 and ended with `SIGNOFF PASS smem: 30 passed; not applicable: frozen,
+antenna, levels, faults` (the 1.1 release run, 1 h 41 min in all, 1 h 25 min
+of it the sign-off), with the figures held to runs/signoff.csv and every
+project check of `make check-own` passed.
 
-**Release 1.1 is a candidate, not yet released.** It keeps the frozen RTL
-(93fb3f6), the outline, the pins, the pin order and the SRAM places of 1.0,
-and has a clock tree planned from the register map (clock gates copied by
-the places of their registers, leaf clusters of 32, buffers sized by level),
-hold chains made one cell, and an ECO that moves logic with setup slack to
-spare to RVT. The plan's clock section derives the tree, and
-[runs/release_1_1.rst](runs/release_1_1.rst) records the trials and runs.
-The whole flow and sign-off from a clean clone of commit 8303b70 with the
-locked limits beside it (run R11, `make signoff SIGNOFF_ARGS=--record`)
-made the layout of G3 again and ended with `SIGNOFF PASS smem: 29 passed;
-not applicable: frozen, antenna, levels, faults, record`, with both goals of
-1.1 met (83.9 mW, 12,482 um2), setup +26.3 ps at SS and hold +12.4 ps at FF,
-and every project check of `make check-own` passed. The run under the
-release bars (`SIGNOFF_ARGS=--release` from a clean clone) has not been made
-yet, so 1.1 is not released and 1.0 stays the signed-off release. CI passes
-(7 steps, 16 minutes, in a clean clone of commit 06740db). The figures below are those
-of R11 unless the run column names another.
+Release 1.1 keeps the frozen RTL (93fb3f6), the outline, the pins, the pin
+order and the SRAM places of 1.0, and has a clock tree planned from the
+register map (clock gates copied by the places of their registers, leaf
+clusters of 32, buffers sized by level), hold chains made one cell, and an ECO
+that moves logic with setup slack to spare to RVT. The plan's clock section
+derives the tree. Both goals of 1.1 are met (83.9 mW against 85.0, 12,482 um2
+against 12,600), with setup +26.3 ps at SS and hold +12.4 ps at FF.
+
+Release 1.0 was signed off before it; it is the design of commit 84ab3f9 (tag
+`v1.0`), whose record is [runs/release_1_0.rst](runs/release_1_0.rst). To
+rebuild it, clone the repository, check out `v1.0` (or 84ab3f9), give it an
+empty build folder and run `make signoff SIGNOFF_ARGS=--release`. The flow of
+that commit makes the layout of run F3 again, byte for byte. Make the clone
+where no locked limits lie beside it, as the 1.0 release run was made: the
+locked limits now hold the goals of 1.1, which 1.0's own copy lacks, so the
+lock check would fail there.
+
+What stays open in 1.1 is listed at the end of its record: 273 hold links of
+two to four cells, 717 hold cells on SRAM inputs, the gate copies' enables
+among the worst setup paths, register clock slew at TT of 54.6 ps against 60,
+port skew of 36.2 ps, global-route demand up to 141% in the hub, and the ECO's
+Vt swaps judged on the ECO session's mixed parasitics. None of them breaks a
+limit of the specification.
+
+CI passes (7 steps, 16 minutes, in a clean clone of commit 06740db). The
+figures below are those of the 1.1 release run unless the run column names
+another; R11, the `--record` run of commit 8303b70, gave the same.
 
 | Target | Specification | 1.0 | 1.1 | Run |
 |---|---|---|---|---|
 | Core clock, setup after placement | WNS no worse than -47 ps at SS | +9.2 ps, TNS 0 | same placement | T2 (57ed0eb) |
-| Core clock, setup | 937 ps at SS, 5% OCV, 30 ps uncertainty; +20 ps kept | +58.1 ps (func, SS) | +26.3 ps (func, SS) | 1.0; R11 |
-| Hold | at SS, TT and FF, 8 ps uncertainty; +8 ps kept at FF | +12.4 ps (FF) | +12.4 ps (FF) | 1.0; R11 |
-| Slack in both modes, three corners | no negative slack | 36 of 36 items pass | 36 of 36 items pass | 1.0; R11 |
-| Workload power at SS, SRAMs at 3 mW | at most 85.0 mW (goal of 1.1) | 88.1 mW | 83.9 mW | 1.0; R11 |
-| Logic cell area | at most 12,600 um2 (goal of 1.1) | 13,048 um2 | 12,482 um2 | 1.0; R11 |
-| Read throughput | at least 1000 tiles in 1,000 cycles | 1000 | 1000 | 1.0; R11 bench (`+test=workload`) |
-| Write throughput | at least 1000 tiles in 1,000 cycles | 1000 | 1000 | 1.0; R11 bench (`+test=workload`) |
-| Read latency, conflict-free | at most 8 cycles | 7 | 7 | 1.0; R11 bench (`+test=workload`) |
+| Core clock, setup | 937 ps at SS, 5% OCV, 30 ps uncertainty; +20 ps kept | +58.1 ps (func, SS) | +26.3 ps (func, SS) | 1.0; 1.1 |
+| Hold | at SS, TT and FF, 8 ps uncertainty; +8 ps kept at FF | +12.4 ps (FF) | +12.4 ps (FF) | 1.0; 1.1 |
+| Slack in both modes, three corners | no negative slack | 36 of 36 items pass | 36 of 36 items pass | 1.0; 1.1 |
+| Workload power at SS, SRAMs at 3 mW | at most 85.0 mW (goal of 1.1) | 88.1 mW | 83.9 mW | 1.0; 1.1 |
+| Logic cell area | at most 12,600 um2 (goal of 1.1) | 13,048 um2 | 12,482 um2 | 1.0; 1.1 |
+| Read throughput | at least 1000 tiles in 1,000 cycles | 1000 | 1000 | 1.0; 1.1 bench (`+test=workload`) |
+| Write throughput | at least 1000 tiles in 1,000 cycles | 1000 | 1000 | 1.0; 1.1 bench (`+test=workload`) |
+| Read latency, conflict-free | at most 8 cycles | 7 | 7 | 1.0; 1.1 bench (`+test=workload`) |
 | Instances after synthesis | about 50,000 (`QUEUE_DEPTH` 2 to 5) | 50,786 at depth 5 | same netlist | 93fb3f6 |
 | Instances after layout | | 81,061 logic cells (6,408 hold cells), 7,376 taps, 8 SRAMs | 76,919 logic cells (3,240 hold cells), 7,376 taps, 8 SRAMs | F3; G3 |
 | Clock tree of `clk` | | 2,741 buffers and 144 gates, 10 levels, 336 to 386 ps at SS | 692 buffers and 719 gates, 8 levels, 301 to 361 ps at SS | F3; G3, `make clock-report` |
 | Outline | 1.2 : 1, 46% utilization at floorplan | 238.788 x 198.990 um, 46.0% | same | F3; G3 |
-| Die area at RTL freeze | at most 47,520 um2 | 47,516 um2 | 47,516 um2 | 1.0; R11 |
+| Die area at RTL freeze | at most 47,520 um2 | 47,516 um2 | 47,516 um2 | 1.0; 1.1 |
 | Keep-out | 15 x 15 um at the northeast corner, no cells, no M1 to M5 | held | held | floorplan check |
 | Worst vertical cut through the SRAM row | under 70% of M4 and M6 tracks | 67.6% at placement | same placement | T2 |
 | Grid track share, M6 and M7 | at most 15% and 40% | M6 13.1%, M7 33.8% | M6 13.1%, M7 33.8% | F3; G3, `make check-grid` |
 | M7 feed points | at most 40 um apart | VDD 28.2 um, VSS 28.5 um | VDD 28.2 um, VSS 28.5 um | F3; G3, `make check-feeds` |
 | Shapes on M8, M9, V7, V8 in the GDS | none | none | none | F3; G3, `make check-upper-layers` |
 | SLVT share | at most 35% of cells | 6.2% | 1.2% | F3; G3, `make check-vt` |
-| Static IR drop (estimate, 3 mW per SRAM) | at most 2.5% per rail | worst rail 10.3 mV (1.64%) | VDD 10.8 mV (1.72%), VSS 10.4 mV (1.65%) | 1.0; R11 |
+| Static IR drop (estimate, 3 mW per SRAM) | at most 2.5% per rail | worst rail 10.3 mV (1.64%) | VDD 10.8 mV (1.72%), VSS 10.4 mV (1.65%) | 1.0; 1.1 |
 | Register clock slew at TT | at most 60 ps | 28.9 ps | 54.6 ps | F3; G3, `make check-clock` |
 | Scan | 16 chains on `clk`, one on `pclk` | 16 x 1,236 and 43, shift simulation passes | the same | F3; G3, `make check-scan` |
-| DRC | no marker beyond the rules that stock blocks break | 0 on 96 of 480 windows | 0 on 96 of 480 windows | 1.0; R11 |
-| Gate simulation, final netlist | every run from every start | 24 of 24 | 24 of 24 | 1.0; R11 |
+| DRC | no marker beyond the rules that stock blocks break | 0 on 96 of 480 windows | 0 on 96 of 480 windows | 1.0; 1.1 |
+| Gate simulation, final netlist | every run from every start | 24 of 24 | 24 of 24 | 1.0; 1.1 |
 
 Runs are listed in [runs/README.rst](runs/README.rst). F3 is the layout of
 release 1.0 and G3 that of 1.1 (flow of commit d18e026). R11 is the whole
 flow and sign-off of 1.1 from a clean clone of commit 8303b70 with `--record`,
-which made the layout of G3 again. Figures marked G3 come from that layout, by
+and the 1.1 release run the same from a clean clone of commit 1f2cbad with
+`--release`; both made the layout of G3 again. Figures marked G3 come from that layout, by
 the project's own checks or `make clock-report`. The figures of the 1.0
 column are those of the 1.0 release run unless the run column names another.
 
