@@ -50,7 +50,7 @@ port skew of 36.2 ps, global-route demand up to 141% in the hub, and the ECO's
 Vt swaps judged on the ECO session's mixed parasitics. None of them breaks a
 limit of the specification.
 
-CI passes (7 steps, 16 minutes, in a clean clone of commit 06740db). The
+CI passes (7 steps, 8 minutes, in a clean clone of commit a3b14ca). The
 figures below are those of the 1.1 release run unless the run column names
 another; R11, the `--record` run of commit 8303b70, gave the same.
 
