@@ -209,31 +209,48 @@ on write.
 Offset   Name                Access  Reset  Description
 =======  ==================  ======  =====  =====================================
 0x000    ``MODE``            RW      0      ``[1:0]`` swizzle mode
-0x004    ``CLEAR``           W       \-     Write with bit 0 high to clear both
-                                            counters. Reads 0.
+0x004    ``CLEAR``           W       \-     Write with bit 0 high to clear all
+                                            four counters. Reads 0.
 0x008    ``CONFLICT_TILES``  R       0      Tiles that met a bank conflict,
                                             saturating at ``2^32-1``
 0x00C    ``EXTRA_CYCLES``    R       0      Issue cycles beyond one per tile,
                                             summed over tiles, saturating
+0x010    ``READ_TILES``      R       0      Read tiles, saturating
+0x014    ``WRITE_TILES``     R       0      Copy-engine writes and tile
+                                            stores, saturating
 =======  ==================  ======  =====  =====================================
 
-Every register lives in the core domain. An access to one of the four
+Release 1.1 has only the first four registers. There ``READ_TILES`` and
+``WRITE_TILES`` are unmapped, so a read of 0x010 or 0x014 completes without
+wait states, with ``apb_pslverr`` high and ``apb_prdata`` zero. Software that
+must run on both releases can tell them apart by that error.
+
+Every register lives in the core domain. An access to one of the six
 addresses crosses to the core and back over a four-phase request and
 acknowledge handshake and completes with wait states, about 4 to 8 ``pclk``
 cycles. An access to any other address completes without wait states, with
 ``apb_pslverr`` high and ``apb_prdata`` zero. An address whose bits [1:0] are
-not zero is unmapped. A write to ``CONFLICT_TILES`` or
-``EXTRA_CYCLES`` crosses like any other access, completes with
+not zero is unmapped, and so is every address from 0x018 up. A write to any of
+the four counters crosses like any other access, completes with
 ``apb_pslverr`` high and changes nothing. A read of ``CLEAR`` returns 0
 without error. The slave starts an access in its setup phase, on
 ``apb_psel``, and registers every response, so ``apb_penable`` is not read.
+As AMBA APB has it, ``apb_pslverr`` and ``apb_prdata`` have a meaning only in
+the cycle in which ``apb_pready`` is high.
 
-Both counters count read and write tiles, when a tile starts to issue. A tile
-whose largest same-bank lane count is ``k`` adds 1 to ``CONFLICT_TILES`` if
-``k`` is 2 or more, and adds ``k-1`` to ``EXTRA_CYCLES``. A clear that takes
-effect at the edge at which a tile starts to issue wins, so that tile is
-counted before the clear and lost. A counter read returns the value at the
-first ``clk`` edge at which the core sees the request.
+The four counters count when a tile starts to issue, that is in the first
+of its issue cycles, so a tile that replays is counted once. A read tile adds 1
+to ``READ_TILES`` and a write tile, from either write port, adds 1 to
+``WRITE_TILES``. A tile whose largest same-bank lane count is ``k`` also adds 1
+to ``CONFLICT_TILES`` if ``k`` is 2 or more, and adds ``k-1`` to
+``EXTRA_CYCLES``. All four move at the same edge, so ``CONFLICT_TILES`` over
+the sum of ``READ_TILES`` and ``WRITE_TILES`` is the conflict rate of the same
+tiles. Each counter stops at ``2^32-1``. A clear takes effect at the first
+``clk`` edge at which the core sees the request, and a tile that starts to
+issue at that edge is lost in all four. A counter read returns the count held
+before the first ``clk`` edge at which the core sees the request, so it leaves
+out a tile that starts at that edge. The four are read one at a time, so two
+reads can see different tiles when traffic runs in between.
 
 A write to ``MODE`` takes effect only when the port registers and the request
 queue are empty. From
@@ -269,7 +286,8 @@ old data or the write's data, and when several lanes of the write name it, the
 data of any one of them. After ``rst_n`` is seen
 high, the ports are ready from the next cycle, and a transfer offered in that
 first cycle is accepted. A read offered through the reset does not count as
-refused. The core reset clears ``MODE`` and both counters.
+refused. The core reset clears ``MODE`` and all four counters. A tile that
+starts to issue at the edge at which the reset takes effect is not counted.
 
 While the APB side is in reset, ``apb_pready`` is low and ``apb_pslverr`` low.
 ``presetn`` alone does not touch the core: the mode and counters keep their
