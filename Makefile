@@ -148,18 +148,28 @@ include flow/views.mk
 # OWN CHECKS
 include checks/checks.mk
 
+# FUNCTIONAL ECO OF RELEASE 1.2
+include eco/eco.mk
+
 # PROTOCOL MODELS
 include model/model.mk
 
 # SIGN-OFF
-# Rebuilds every stage that is out of date, then runs the whole sign-off and
-# the project's own checks. Both run even when the other fails.
-# The run's time and peak memory go to build/signoff.time.
+# Rebuilds every stage that is out of date, release 1.1 and its ECO of 1.2,
+# then runs the whole sign-off of both layouts side by side and the project's
+# own checks on each. Every part runs even when another fails. The runs' time
+# and peak memory go to build/signoff.time and build/eco1/signoff.time.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-signoff: $(PNR_DIR)/7_eco.gds views
+signoff: $(PNR_DIR)/7_eco.gds views eco-views eco-sources
+	@( /usr/bin/time -v -o $(ECO_DIR)/signoff.time signoff run signoff/smem_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    > $(ECO_DIR)/signoff.log 2>&1; echo $$? > $(ECO_DIR)/signoff.status ) & \
 	/usr/bin/time -v -o $(BUILD)/signoff.time signoff run signoff/smem.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
+	wait; \
+	cat $(ECO_DIR)/signoff.log; \
+	[ "$$(cat $(ECO_DIR)/signoff.status)" = 0 ] || status=1; \
 	$(MAKE) check-own || status=1; \
+	$(MAKE) eco-check-own || status=1; \
 	exit $$status
 
 .PHONY: signoff
