@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before any design work, by
 readers who had no part in it, working concrete cases through it. Rows C1
 and C2 come from the same kind of review of the clock structure of release
 1.1 (clock gates copied by location, sized leaves), given the requirements
-and the changed plan alone. Every
+and the changed plan alone. Rows E1 to E9 come from the review of the ECO of
+release 1.2, given the requirements, the changed interface document and the
+plan's section on the ECO alone. Every
 finding below was fixed in the plan before the RTL was written, or is kept as a
 stated design choice. Row A1 is a later change of the architecture, checked
 the same way against the cases above (mode change, latency bound, input
@@ -64,6 +66,47 @@ C1        medium    Counted from the clock at the ``clk`` pin, a    None in the 
 C2        low       "Every chain inverts" is false for a chain of   The documents state that each link inverts and  ``make check-scan``, which takes each chain's
                     even length: a 1 shifted into a ``clk`` chain   that a chain inverts end to end only at odd     polarity from its length
                     of 1,236 flip-flops comes out as 1.             length.
+E1        high      New registers added to leaves that already      A leaf takes new registers only until it        ``make eco-check-own`` (``check-clock``, slew
+                    drive about 32 registers would give 56 on a     drives 24 registers in all. The leaves chosen   at TT), the sign-off's hold slack of the ECO
+                    leaf, 65 to 76 ps of clock slew at TT against   drove 10 to 20. The plan now says so.           layout
+                    60, and later clocks for the 1.1 registers
+                    there, whose hold repair may not touch.
+E2        medium    Chain 16 goes from 43 to 44 flip-flops, so      The interface document and the integration      ``make eco-check-own`` (``check-scan``,
+                    ``scan_out[16]`` returns its data true in 1.2   notes give each chain's length and polarity in  polarity from each chain's length)
+                    and inverted in 1.1, and a shift test written   1.1 and 1.2.
+                    for 1.1 fails.
+E3        medium    "Starts to issue at that edge" reads two ways,  The interface document defines the edge (the    ``apb`` (a clear at -2 to +4 edges from a tile
+                    and the edge at which the core sees a request   one that ends the first issue cycle, the        start on each source), ``conflicts``
+                    is not tied to the ports, so a clear racing a   second after acceptance in an empty block) and
+                    tile can only be checked to within about 85     when the core sees a request (third ``clk``
+                    tiles.                                          edge after the ``pclk`` edge that samples
+                                                                    ``apb_psel``, or one later).
+E4        medium    A counter read that the core has taken when     The interface document states both outcomes     Not covered by a bench run; left open
+                    ``rst_n`` is first seen low can complete with   and that which one is not specified. The RTL
+                    the count from before the reset, or be taken    is that of 1.1 here.
+                    again after it. The document only covered an
+                    access made during the reset.
+E5        medium    Saturation at 2^32-1 needs about 4.3e9 tiles,   None in the bench, which only drives the        Not covered; the mutants of the saturation
+                    and the counters cannot be written, so no run   ports. The final netlist is proved equal to     terms survive, as runs/release_1_2.rst lists
+                    from the ports reaches it and a counter that    the patched RTL, so the RTL's saturation logic
+                    wraps survives.                                 stands for it.
+E6        medium    The RTL ties ``scan_out`` low while the layout  The derivation compares functional endpoints    Run E1 and every later derivation
+                    drives it from the chains, so their signatures  with ``scan_en`` low and leaves the scan        (eco/derive_patch.py)
+                    differ and a rule that every signature outside  outputs out. The plan now says so.
+                    the register block must agree stops the
+                    derivation.
+E7        low       Fill is taken out and placed again over the     The sign-off's frozen check leaves fill out of  Sign-off ``frozen``: 718 cells added, 212
+                    die, over 10^5 cells, which would break the     its counts. The plan now says so.               removed, 0 moved
+                    ECO's limits on cells added and removed if
+                    counted.
+E8        low       The plan's module table put the conflict        The table is corrected: ``smem_issue`` gives    The derivation finds the 106 changed registers
+                    counters in ``smem_issue``, while the ECO       the tile start, and the counters are in         under ``u_regs``
+                    takes them as registers under ``u_regs``.       ``smem_regs``.
+E9        low       A ``MODE`` write that waits through a core      The interface document states that the core     Not covered by a bench run for a ``MODE``
+                    reset holds every ready low from the cycle      sees a waiting access at the first edge after   write; ``core_reset`` holds reads over the
+                    after the core sees it, which could refuse the  it leaves reset, so the first-cycle transfer    reset
+                    transfer offered in the first cycle after the   is still accepted.
+                    reset.
 ========  ========  ==============================================  ==============================================  ==============================================
 
 Notes that were not faults:
@@ -86,3 +129,19 @@ Notes from the review of the clock structure that were not faults:
   measures it at TT on the routed design.
 - CI proves the placed netlist, which has no gate copies yet. The sign-off's
   equivalence checks prove the final netlist, copies included.
+
+Notes from the review of the ECO that were not faults:
+
+- A 30 um reach around the patch, clear of the keep-out and the SRAM row,
+  holds about 1,650 um2, against about 100 um2 of new cells.
+- A recount from the RTL change gives 400 to 430 gates copied, 120 to 150
+  removed and 530 to 600 cells added, under the plan's estimate. The derived
+  patch came out between the two (519 copied, 212 removed).
+- ``tile_write`` must come from the same cycle as ``tile_start``. Both are
+  taken from the head entry in the cycle in which it issues.
+- Software that tells 1.1 from 1.2 must read 0x010 or 0x014, since a write to
+  either fails in both releases.
+- A saturated counter gives no flag, and after saturation the ratio of the
+  counters is no longer the conflict rate of the same tiles.
+- Chain 12 grows to 1,300 flip-flops, so a shift of every chain takes about 5%
+  longer.

@@ -238,8 +238,10 @@ without error. The slave starts an access in its setup phase, on
 As AMBA APB has it, ``apb_pslverr`` and ``apb_prdata`` have a meaning only in
 the cycle in which ``apb_pready`` is high.
 
-The four counters count when a tile starts to issue, that is in the first
-of its issue cycles, so a tile that replays is counted once. A read tile adds 1
+The four counters count when a tile starts to issue, so a tile that replays
+is counted once. A tile starts to issue at the edge that ends its first issue
+cycle, which is the edge at which the counters move. In an empty block that is
+the second ``clk`` edge after the tile is accepted. A read tile adds 1
 to ``READ_TILES`` and a write tile, from either write port, adds 1 to
 ``WRITE_TILES``. A tile whose largest same-bank lane count is ``k`` also adds 1
 to ``CONFLICT_TILES`` if ``k`` is 2 or more, and adds ``k-1`` to
@@ -250,7 +252,11 @@ tiles. Each counter stops at ``2^32-1``. A clear takes effect at the first
 issue at that edge is lost in all four. A counter read returns the count held
 before the first ``clk`` edge at which the core sees the request, so it leaves
 out a tile that starts at that edge. The four are read one at a time, so two
-reads can see different tiles when traffic runs in between.
+reads can see different tiles when traffic runs in between. The core sees a
+request at the third ``clk`` edge after the ``pclk`` edge at which the slave
+samples ``apb_psel``, or one edge later when the request rises close to a
+``clk`` edge, because it crosses a two-flop synchronizer. So a test that drives
+traffic during the access knows that edge to within one cycle.
 
 A write to ``MODE`` takes effect only when the port registers and the request
 queue are empty. From
@@ -299,7 +305,12 @@ normally.
 
 An APB access to a register while the core is in reset waits (``apb_pready``
 low) until the core leaves reset, and then completes against the reset
-values. A clear or mode write made that way acts on the core as it leaves
+values. The core sees such a waiting access at the first edge after it leaves
+reset, so a transfer offered in the first cycle after the reset is still
+accepted even when the access is a ``MODE`` write. An access that the core has
+already taken when ``rst_n`` is first seen low completes either with the values
+from before the reset or, taken again after the reset, with the values from
+after it. Which of the two is not specified. A clear or mode write made that way acts on the core as it leaves
 reset, and a mode write then holds every ready low for the cycles it takes to
 apply, as any mode write does.
 
@@ -311,3 +322,15 @@ rising edge of its clock, from ``scan_in[n]`` to ``scan_out[n]``. Every
 clock gate passes the clock while ``scan_en`` is high. Shift runs at 100 MHz on
 both clocks. In functional mode ``scan_en`` must be low, and the scan inputs are
 ignored.
+
+==========  =====  ========  =========  ===========
+Chains      Clock  1.1       1.2        Returns
+==========  =====  ========  =========  ===========
+0 to 11     clk    1,236     1,236      true
+12          clk    1,236     1,300      true
+13 to 15    clk    1,236     1,236      true
+16          pclk   43        44         inverted in 1.1, true in 1.2
+==========  =====  ========  =========  ===========
+
+The new registers of 1.2 sit in chains 12 and 16, so chain 16 returns its data
+with the other polarity from 1.1.

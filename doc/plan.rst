@@ -39,7 +39,7 @@ Module                 Function
 ``smem_intake``        port registers, oldest-first arbiter, read throttle
 ``smem_swizzle``       bank ids, 28-pair same-bank matrix and multiplicity
 ``smem_queue``         ``QUEUE_DEPTH`` whole-tile entries
-``smem_issue``         pending lane mask and grant, conflict counters
+``smem_issue``         pending lane mask, grant, tile start for the counters
 ``smem_write_xbar``    row-to-bank selection in the hub
 ``smem_bank`` (x8)     bank register, replay register, lane tag
 ``smem_sram`` (x8)     wrapper of ``fakeram_256x128``
@@ -408,3 +408,110 @@ Verification
   the RTL, and the testbench is written from the interface document.
 - The ordering and replay rules are model-checked in Murphi, as the protocol models note describes.
 - Sign-off is the installed ``signoff`` command, configured in signoff/.
+
+Release 1.2: tile counters by ECO
+---------------------------------
+
+Release 1.2 adds ``READ_TILES`` and ``WRITE_TILES`` (interface document,
+Registers) to the signed-off layout of 1.1 as a functional ECO. The RTL
+change is confined to ``smem_regs``, which gains the two saturating counters,
+a third bit of the register index and a six-way read mux, and to one new port
+of it, ``tile_write``, which ``smem`` ties to the head entry's write flag
+beside ``tile_start``. The 1.1 RTL, bench, constraints, synthesis script and
+flow stay as they are, so make rebuilds the 1.1 database byte for byte. The
+RTL and bench changes are patches in eco/ that make applies to a copy in the
+build folder, and the ECO is a script on the routed 1.1 database.
+
+Functional patch
+~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized with the frozen script and constraints. The
+patch is then derived by comparing the routed 1.1 netlist with the new one,
+register by register:
+
+- Every net of both netlists gets a signature by simulating 4,096 random
+  patterns from the same values at registers, ports and macro outputs, in
+  eight blocks whose inputs are one with probabilities from 0.03 to 0.97.
+- The endpoints are the functional ones with ``scan_en`` held low: register
+  data inputs, clock-gate enables, SRAM inputs and output ports. Scan outputs
+  are left out, since the RTL ties them low and the layout drives them from
+  the chains.
+- Only ``smem_regs`` and its ports change in the RTL, so the next state of
+  every register under ``u_regs`` and every APB output is settled by a SAT
+  call on the miter of its two cones. Elsewhere the signatures must agree, or
+  the derivation stops.
+- Each changed endpoint gets its fan-in cone from the new netlist. Where a net
+  of 1.1 is proved by SAT to carry the same function as a net of the cone, the
+  patch uses it instead of a copy. Signatures alone are not trusted for this,
+  because near-constant decodes agree on random patterns.
+- New registers are scan flip-flops of the same drive as synthesis gave them.
+- Gates of 1.1 that drive nothing once the patch is in are removed, with the
+  nets they drove.
+
+The final netlist is proved equal to the new synthesized netlist and to the
+patched RTL by the sign-off's own checks.
+
+Because the clear now decodes three index bits, a write to ``CLEAR`` and a
+write to ``WRITE_TILES`` differ where 1.1 saw the same two bits. So the
+next state of every bit of ``CONFLICT_TILES`` and ``EXTRA_CYCLES`` changes
+(its clear term), as does the read data register (the mux), the APB
+request, response and error registers (the address decode) and the MODE
+handshake (``ack``, ``mode_hold``). The patch therefore reaches 106 registers
+of 1.1 beside the 65 new ones, and copies the two old counters' cones with
+their clear.
+
+Estimate
+~~~~~~~~
+
+=====================  ========  ===================================================
+Item                   Estimate  Basis
+=====================  ========  ===================================================
+Changed registers      106       64 old counter bits, 32 read data bits, 10 control
+New registers          65        64 counter bits, one index bit on ``pclk``
+Gates copied           520       two 32-bit saturating increments with enable and
+                                 clear, the same clear on 64 old bits, the read mux
+Gates removed          220       the old cones of the changed registers
+Repair buffers         150       enable and clear across 128 counter bits, hold on
+                                 the new scan links and counter loops
+Cells added            750       new registers, copied gates and repair buffers
+Nets routed again      1,500     about 600 new nets, 300 nets of 1.1 whose pins
+                                 change, repair's nets, and nets that the router
+                                 moves beside them
+Cells of 1.1 moved     0
+=====================  ========  ===================================================
+
+The ECO configuration holds cells added, removed and nets routed again to
+twice these figures, and cells moved to 0. The sign-off's count of cells
+leaves fill out, so the fill that is taken out and placed again does not
+count.
+
+Placement, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changed registers sit near the northeast corner, below the keep-out
+(mean place 216, 174 um), among the APB slave and the old counters. Each new
+cell starts at the mean place of the pins that its nets reach and is
+legalized with every cell of 1.1 locked, within 30 um. Fill is taken out
+before and placed again after.
+
+The new core registers are counters whose carry paths run between their own
+bits. They go on leaves of the free core tree within 60 um of the patch that
+hang on one parent buffer, so that launch and capture share the tree down to
+the last level and 5% OCV touches only the leaf. A leaf takes new registers only
+until it drives 24 registers in all, against the 32 that the tree was planned
+for, because its driver keeps its size. The leaves near the patch drive 10 to
+20 registers each in 1.1. The index bit
+on ``pclk`` goes on the leaf of its nearest ``pclk`` register. The 64 new core
+registers go into chain 12 after the old counter bit nearest to them, in
+nearest-neighbour order, and the index bit into chain 16.
+
+Repair
+~~~~~~
+
+Only the new cells and the nets that the patch changed may be repaired.
+A cell of 1.1 keeps its size and place even where it drives such a net,
+which repair may buffer instead. Repair aims at 30 ps of setup at SS and 12 ps
+of hold at both corners, on global-route estimates. Cells of 1.1 that the
+repairs push aside while legalizing their buffers are put back, and the new
+cells are legalized around them. The touched nets are then routed again,
+globally and in detail, and the layout is extracted and timed.
