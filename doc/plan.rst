@@ -473,6 +473,7 @@ Gates copied           520       two 32-bit saturating increments with enable an
 Gates removed          220       the old cones of the changed registers
 Repair buffers         150       enable and clear across 128 counter bits, hold on
                                  the new scan links and counter loops
+Clock buffers          4         one leaf for each 16 to 24 new core registers
 Cells added            750       new registers, copied gates and repair buffers
 Nets routed again      1,500     about 600 new nets, 300 nets of 1.1 whose pins
                                  change, repair's nets, and nets that the router
@@ -495,12 +496,13 @@ legalized with every cell of 1.1 locked, within 30 um. Fill is taken out
 before and placed again after.
 
 The new core registers are counters whose carry paths run between their own
-bits. They go on leaves of the free core tree within 60 um of the patch that
-hang on one parent buffer, so that launch and capture share the tree down to
-the last level and 5% OCV touches only the leaf. A leaf takes new registers only
-until it drives 24 registers in all, against the 32 that the tree was planned
-for, because its driver keeps its size. The leaves near the patch drive 10 to
-20 registers each in 1.1. The index bit
+bits. They get leaves of their own: ``BUFx4f`` cells hung on the parent net
+that drives the most leaves of the free core tree within 60 um of the patch,
+each driving at most 24 new registers of one group split by place. Launch and
+capture then share the tree down to the last level, so 5% OCV touches only
+the leaf, and the leaves of 1.1 keep their loads, slew and arrival. Run E8
+has four such leaves of 16 registers under ``clkbuf_leaf_63_clk``, whose
+other leaves arrive at 311 to 316 ps at SS. The index bit
 on ``pclk`` goes on the leaf of its nearest ``pclk`` register. The 64 new core
 registers go into chain 12 after the old counter bit nearest to them, in
 nearest-neighbour order, and the index bit into chain 16.

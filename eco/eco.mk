@@ -102,9 +102,44 @@ eco_checks_make = $(MAKE) --no-print-directory CHECK_DEF=$(ECO_PNR_DIR)/8_eco1.d
     FEEDS_CONFIG=signoff/smem_eco1.toml CHECKS_DIR=$(ECO_DIR)/checks RTL_FILES="$(ECO_RTL_FILES)"
 
 eco-check-own: $(ECO_PNR_DIR)/8_eco1.gds
-	@$(eco_checks_make) check-own
+	@status=0; \
+	$(eco_checks_make) check-own || status=1; \
+	$(MAKE) --no-print-directory eco-check-counters || status=1; \
+	exit $$status
 
 eco-check-own-bad: $(ECO_PNR_DIR)/8_eco1.gds
-	@$(eco_checks_make) check-own-bad
+	@status=0; \
+	$(eco_checks_make) check-own-bad || status=1; \
+	$(MAKE) --no-print-directory eco-check-counters-bad || status=1; \
+	exit $$status
 
-.PHONY: eco-start eco-patch eco1 eco-views eco-views-update eco-check-own eco-check-own-bad
+# COUNTER PROOF
+# No run from the ports reaches 2^32 tiles, so the saturating step of each
+# counter is proved on the patched register block from any start value.
+ECO_COUNTERS_DIR ?= $(ECO_DIR)/checks/counters
+ECO_COUNTERS_RTL ?= $(ECO_SRC)/rtl/smem_regs.sv
+counters_sby = [options]\nmode prove\ndepth 3\n\n[engines]\nsmtbmc yices\n\n[script]\n\
+read_slang smem_sync.sv smem_regs.sv counter_props.sv --top smem_regs\nprep -top smem_regs\n\n[files]\n\
+smem_sync.sv $(abspath $(ECO_SRC)/rtl/smem_sync.sv)\nsmem_regs.sv $(abspath $(ECO_COUNTERS_RTL))\n\
+counter_props.sv $(abspath checks/counter_props.sv)\n
+
+eco-check-counters: $(ECO_SRC)/patched
+	@mkdir -p $(ECO_COUNTERS_DIR)
+	@printf '$(counters_sby)' > $(ECO_COUNTERS_DIR)/counters.sby
+	@$(run_check) counters $(ECO_COUNTERS_DIR)/counters.log " \
+	    cd $(ECO_COUNTERS_DIR) && sby -f counters.sby > sby.log 2>&1; \
+	    grep 'summary:' sby.log | sed 's/^.*summary: /counters: /'; \
+	    if grep -q 'DONE (PASS' sby.log && grep -q 'successful proof' sby.log; then \
+	        echo 'CHECK counters PASS the four counters step and saturate as specified from every start value'; \
+	    else echo 'CHECK counters FAIL see $(ECO_COUNTERS_DIR)/sby.log'; exit 1; fi"
+
+eco-check-counters-bad: $(ECO_SRC)/patched
+	@mkdir -p $(ECO_DIR)/checks/bad
+	sed -f tests/cases/counters_wrap.sed $(ECO_SRC)/rtl/smem_regs.sv > $(ECO_DIR)/checks/bad/smem_regs.sv
+	@cmp -s $(ECO_SRC)/rtl/smem_regs.sv $(ECO_DIR)/checks/bad/smem_regs.sv \
+	    && { echo "eco-check-counters-bad: the bad case changed nothing"; exit 1; } || true
+	$(call expect_failure,eco-check-counters,ECO_COUNTERS_DIR=$(ECO_DIR)/checks/bad/counters \
+	    ECO_COUNTERS_RTL=$(ECO_DIR)/checks/bad/smem_regs.sv)
+
+.PHONY: eco-start eco-patch eco1 eco-views eco-views-update eco-check-own eco-check-own-bad eco-check-counters \
+    eco-check-counters-bad

@@ -165,10 +165,10 @@ source $::env(ECO_PATCH_DIR)/patch.tcl
 
 # CLOCK LEAVES OF THE NEW REGISTERS
 # The new core registers are counters whose carry paths run between their own
-# bits. They go on leaves of the free core tree near the patch that hang on
-# one parent buffer, so that launch and capture share the tree down to the
-# last level and OCV touches only the leaf. Further parents, nearest in
-# arrival, are taken only when one lacks room.
+# bits. They get leaves of their own, hung on the parent buffer that drives
+# the most leaves of the free core tree near the patch, so that launch and
+# capture share the tree down to the last level and 5% OCV touches only the
+# leaf. The leaves of 1.1 keep their loads and so their slew and arrival.
 set anchor_x [expr {[lindex $eco_anchor 0] * $dbu}]
 set anchor_y [expr {[lindex $eco_anchor 1] * $dbu}]
 set parents [dict create]
@@ -177,90 +177,69 @@ foreach net [$block getNets] {
         continue
     }
     set driver {}
-    set sinks 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
-        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-            incr sinks
         }
     }
-    if {$driver eq {} || !$sinks} {
+    if {$driver eq {}} {
         continue
     }
     lassign [$driver getLocation] x y
     if {abs($x - $anchor_x) + abs($y - $anchor_y) > $eco_leaf_reach * $dbu} {
         continue
     }
-    set parent NULL
-    foreach iterm [[[$driver findITerm A] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set parent [[$iterm getInst] getName]
-        }
-    }
-    set arrival [clock_arrival [get_pins [$driver getName]/Y] slow]
-    dict lappend parents $parent [list [$net getName] $arrival $sinks $x $y]
+    set parent_net [[$driver findITerm A] getNet]
+    dict lappend parents [$parent_net getName] [list [$driver getName] [clock_arrival [get_pins [$driver getName]/Y] slow]]
 }
+if {![dict size $parents]} {
+    error "eco: no leaf of the free core tree within $eco_leaf_reach um of the patch"
+}
+set parent_net {}
+dict for {name leaves} $parents {
+    if {$parent_net eq {} || [llength $leaves] > [llength [dict get $parents $parent_net]]} {
+        set parent_net $name
+    }
+}
+foreach leaf [dict get $parents $parent_net] {
+    puts [format "eco: parent net %s drives leaf %s at %.1f ps (SS)" $parent_net {*}$leaf]
+}
+
+# The new registers of the core tree are split by place into groups of at
+# most eco_leaf_sinks, cutting the longer side at the median.
 set clock_flops {}
 foreach entry $eco_new_registers {
     if {[string match $eco_leaf_pattern [lindex $entry 1]]} {
-        lappend clock_flops [lindex $entry 0]
+        set cell [lsearch -exact -inline -index 0 $eco_cells [lindex $entry 0]]
+        lappend clock_flops [list [lindex $entry 0] [lindex $cell 2] [lindex $cell 3]]
     }
 }
-proc room_of {leaves} {
-    set room 0
-    foreach leaf $leaves {
-        incr room [expr {max(0, $::eco_leaf_sinks - [lindex $leaf 2])}]
+proc split_groups {flops limit} {
+    if {[llength $flops] <= $limit} {
+        return [list $flops]
     }
-    return $room
-}
-proc mean_arrival {leaves} {
-    return [expr {[tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 1}]] / [llength $leaves]}]
-}
-set order [lsort -integer -decreasing -index 1 [lmap parent [dict keys $parents] {
-    list $parent [room_of [dict get $parents $parent]]}]]
-set first [lindex $order 0 0]
-set best [dict get $parents $first]
-set target [mean_arrival $best]
-set others [lsort -real -index 1 [lmap parent [dict keys $parents] {
-    list $parent [expr {abs([mean_arrival [dict get $parents $parent]] - $target)}]}]]
-foreach entry $others {
-    if {[room_of $best] >= [llength $clock_flops]} {
-        break
-    }
-    if {[lindex $entry 0] ne $first} {
-        lappend best {*}[dict get $parents [lindex $entry 0]]
-    }
-}
-if {[room_of $best] < [llength $clock_flops]} {
-    error "eco: the leaves near the patch have room for [room_of $best] new registers, not [llength $clock_flops]"
-}
-foreach leaf $best {
-    puts [format "eco: leaf %s at %.1f ps (SS), %d registers" {*}[lrange $leaf 0 2]]
-}
-set leaf_room [dict create]
-foreach leaf $best {
-    dict set leaf_room [lindex $leaf 0] [expr {$eco_leaf_sinks - [lindex $leaf 2]}]
+    set xs [lmap flop $flops {lindex $flop 1}]
+    set ys [lmap flop $flops {lindex $flop 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $flops]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 $half-1] $limit] [split_groups [lrange $sorted $half end] $limit]]
 }
 set leaf_of [dict create]
-foreach name $clock_flops {
-    set cell [lsearch -exact -inline -index 0 $eco_cells $name]
-    set x [expr {[lindex $cell 2] * $dbu}]
-    set y [expr {[lindex $cell 3] * $dbu}]
-    set chosen {}
-    set nearest 1e12
-    foreach leaf $best {
-        if {[dict get $leaf_room [lindex $leaf 0]] <= 0} {
-            continue
-        }
-        set reach [expr {abs($x - [lindex $leaf 3]) + abs($y - [lindex $leaf 4])}]
-        if {$reach < $nearest} {
-            set nearest $reach
-            set chosen [lindex $leaf 0]
-        }
+set new_leaves {}
+set index 0
+foreach group [split_groups $clock_flops $eco_leaf_sinks] {
+    set name eco1_clkbuf_leaf_$index
+    set net eco1_clknet_leaf_$index
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $group {lindex $flop 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $group {lindex $flop 2}]] / [llength $group]}]
+    lappend new_leaves [list $name $net $x $y]
+    foreach flop $group {
+        dict set leaf_of [lindex $flop 0] $net
     }
-    dict set leaf_of $name $chosen
-    dict incr leaf_room $chosen -1
+    puts [format "eco: new leaf %s for %d registers at (%.1f, %.1f) um" $name [llength $group] $x $y]
+    incr index
 }
 
 # PATCH
@@ -286,6 +265,18 @@ foreach name $eco_nets {
     if {[odb::dbNet_create $block $name] eq "NULL"} {
         error "eco: could not create net $name"
     }
+}
+foreach leaf $new_leaves {
+    lassign $leaf name net_name x y
+    set inst [odb::dbInst_create $block [$db findMaster $eco_leaf_buffer] $name]
+    $inst setOrient R0
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    dict set created $name $inst
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    [find_iterm $inst A] connect [find_net $parent_net]
+    [find_iterm $inst Y] connect $net
 }
 foreach connection $eco_connections {
     lassign $connection name pin space net_name
@@ -501,8 +492,8 @@ foreach entry $eco_new_registers {
     foreach corner $corners {
         set clock_pin [get_pins $sta_name/CLK]
         set arrival [arrival_at $clock_pin $corner]
-        set into [lindex [find_timing_paths -to [get_pins $sta_name/D] -path_delay max -scene $corner] 0]
-        set from [lindex [find_timing_paths -from $clock_pin -path_delay max -scene $corner] 0]
+        set into [lindex [find_timing_paths -to [get_pins $sta_name/D] -path_delay max -scene $corner -sort_by_slack] 0]
+        set from [lindex [find_timing_paths -from $clock_pin -path_delay max -scene $corner -sort_by_slack] 0]
         set fields {}
         foreach path [list $into $from] side {launch capture} {
             if {$path eq ""} {

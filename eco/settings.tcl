@@ -13,5 +13,5 @@ set eco1_hold_margin 12              ;# ps
 # CLOCK LEAVES
 set eco_leaf_pattern {clknet_leaf_*_clk}   ;# leaves of the free core tree
 set eco_leaf_reach 60.0              ;# um from the patch to a leaf's driver
-
-set eco_leaf_sinks 24                ;# registers a leaf may drive once the new ones are on it
+set eco_leaf_buffer BUFx4f_ASAP7_75t_L
+set eco_leaf_sinks 24                ;# registers on one new leaf
