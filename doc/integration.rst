@@ -24,6 +24,27 @@ the hand-off, since the top must use the same stack. ``make check-top`` places
 the abstract in an empty top in R0 and MX, routes a sample of pins on every
 edge, and times the port arcs against the block's own timing.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with two more registers, ``READ_TILES`` at 0x010
+and ``WRITE_TILES`` at 0x014 (interface document, Registers), added by an ECO
+on the 1.1 layout. For the top:
+
+- The abstract, the pin order, the outline, the SRAM places and the grid are
+  those of 1.1, byte for byte. ``make eco-views`` builds the views of 1.2
+  into ``build/eco1/views``, and its timing models are committed in
+  ``views/eco1``.
+- The timing models of 1.2 differ from those of 1.1 by 1 to 2 ps on most
+  arcs at SS, with one entry of the ``q1_data[986]`` tables 17 ps later, and
+  the APB input arcs by up to 245 ps (``apb_paddr[3]``), from the longer
+  address decode, against their 5 ns budget.
+- Chain 12 has 1,300 flip-flops and chain 16 has 44, so ``scan_out[16]``
+  returns the shifted data true in 1.2 and inverted in 1.1. The order is in
+  ``build/eco1/pnr/scan_chains.txt``.
+- Software that runs on both releases can tell them apart by a read of 0x010,
+  which fails with ``apb_pslverr`` in 1.1.
+
 Outline and pins
 ----------------
 

@@ -113,6 +113,13 @@ eco-check-own-bad: $(ECO_PNR_DIR)/8_eco1.gds
 	$(MAKE) --no-print-directory eco-check-counters-bad || status=1; \
 	exit $$status
 
+# EQUIVALENCE OF THE ECO NETLIST
+# The final netlist of the ECO against the patched RTL, with the stages of its
+# synthesis as hints.
+eco-equivalence: $(ECO_PNR_DIR)/8_eco1.gds
+	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(ECO_PNR_DIR)/8_eco1.v RTL_FILES="$(ECO_RTL_FILES)" \
+	    EQ_STAGES=$(ECO_SYNTH_DIR)/stages EQ_DIR=$(ECO_DIR)/eq
+
 # COUNTER PROOF
 # No run from the ports reaches 2^32 tiles, so the saturating step of each
 # counter is proved on the patched register block from any start value.
@@ -141,5 +148,5 @@ eco-check-counters-bad: $(ECO_SRC)/patched
 	$(call expect_failure,eco-check-counters,ECO_COUNTERS_DIR=$(ECO_DIR)/checks/bad/counters \
 	    ECO_COUNTERS_RTL=$(ECO_DIR)/checks/bad/smem_regs.sv)
 
-.PHONY: eco-start eco-patch eco1 eco-views eco-views-update eco-check-own eco-check-own-bad eco-check-counters \
+.PHONY: eco-start eco-patch eco1 eco-equivalence eco-views eco-views-update eco-check-own eco-check-own-bad eco-check-counters \
     eco-check-counters-bad
