@@ -1,19 +1,7 @@
 #!/usr/bin/env python3
-"""Derive the functional patch of an ECO from the routed netlist and a new synthesis.
-
-Every net of both netlists gets a signature by random simulation from the same
-values at the registers, ports and macro outputs. Register inputs, macro
-inputs, clock-gate enables and output ports whose signature differs are the
-changed endpoints. Their fan-in cones in the new netlist are copied into the
-database, except where a net of the database already carries the same
-function, and the gates of the database that then drive nothing are swept.
-The result is proved afterwards by the equivalence check of the final netlist.
-"""
-
 import argparse
 import gzip
 import hashlib
-import math
 import os
 import re
 import shlex
