@@ -113,6 +113,16 @@ eco-check-own-bad: $(ECO_PNR_DIR)/8_eco1.gds
 	$(MAKE) --no-print-directory eco-check-counters-bad || status=1; \
 	exit $$status
 
+# PICTURE OF THE PATCH
+ECO_IMAGE = doc/images/eco1_patch.png
+ECO_IMAGE_AREA = 190 145 238.788 198.99
+
+eco-picture: $(ECO_PNR_DIR)/8_eco1.gds
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_PNR_DIR)/8_eco1.def IMAGE=$(ECO_IMAGE) AREA="$(ECO_IMAGE_AREA)" \
+	    openroad -no_init -no_splash -exit eco/picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
+	convert $(ECO_IMAGE) -resize 600x -colors 32 $(basename $(ECO_IMAGE))_small.png
+
 # EQUIVALENCE OF THE ECO NETLIST
 # The final netlist of the ECO against the patched RTL, with the stages of its
 # synthesis as hints.
@@ -148,5 +158,5 @@ eco-check-counters-bad: $(ECO_SRC)/patched
 	$(call expect_failure,eco-check-counters,ECO_COUNTERS_DIR=$(ECO_DIR)/checks/bad/counters \
 	    ECO_COUNTERS_RTL=$(ECO_DIR)/checks/bad/smem_regs.sv)
 
-.PHONY: eco-start eco-patch eco1 eco-equivalence eco-views eco-views-update eco-check-own eco-check-own-bad eco-check-counters \
+.PHONY: eco-start eco-patch eco1 eco-picture eco-equivalence eco-views eco-views-update eco-check-own eco-check-own-bad eco-check-counters \
     eco-check-counters-bad
