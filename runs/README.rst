@@ -23,6 +23,15 @@ G2     501d9b1   5           ECO, GDS      +36.5   0        +13.1  0         0  
 G3     d18e026   5           ECO, GDS      +23.1   0        +13.1  0         0      76,919  12,482 cells                release_1_1.rst
 R11    8303b70   5           sign-off      +26.3   0        +12.4  0         0      76,919  12,482 cells                release_1_1.rst
 1.1    1f2cbad   5           release       +26.3   0        +12.4  0         0      76,919  12,482 cells                release_1_1.rst
+E1     (4)       5           ECO, GDS      +23.1   0        +11.6  0         0      n/a     n/a                         release_1_2.rst
+E2     (4)       5           ECO, GDS      +17.8   0        +11.4  0         0      n/a     n/a                         release_1_2.rst
+E3     (4)       5           ECO, GDS      -121.6  -9,886   +13.1  0         0      n/a     n/a                         release_1_2.rst
+E4     (4)       5           ECO, GDS      -102.5  -8,449   +12.2  0         0      n/a     n/a                         release_1_2.rst
+E5     (4)       5           ECO, GDS      -101.0  -9,395   +12.8  0         0      n/a     n/a                         release_1_2.rst
+E6     (4)       5           ECO, GDS      +22.7   0        +13.1  0         0      77,425  12,548 cells                release_1_2.rst
+E7     (4)       5           ECO, GDS      +7.9    0        +13.1  0         0      n/a     n/a                         release_1_2.rst
+E8     e4901f9   5           ECO, GDS      +23.1   0        +13.1  0         0      77,412  n/a                         release_1_2.rst
+R12    a3f153d   5           sign-off      +26.1   0        +12.4  0         0      77,412  12,547 cells                release_1_2.rst
 =====  ========  ==========  ============  ======  =======  =====  ========  =====  ======  ==========================  ==============================
 
 Runs F1 and F3 give the sign-off's worst setup (func, SS) and hold (FF), and
@@ -53,3 +62,15 @@ sign-off from a clean clone of 8303b70 with ``--record``, with the layout of
 G3, and ends with SIGNOFF PASS. Release 1.1 is the same layout judged under
 the release bars from a clean clone of 1f2cbad, also SIGNOFF PASS. The power and area of G2 and G3 are the sign-off's, from runs of its
 placement, power and slack checks alone (85.036 mW and 83.865 mW).
+
+(4) Runs of the ECO stage of release 1.2 on the final layout of 1.1, with
+the stage script changed between them as their record says, before its
+commit. E8 is the committed stage. E1 to E8 give the flow's own figures after the ECO's detailed route
+(setup at SS, hold at FF), and E6 the sign-off's cell area and cell count from
+a run of its placement, power and frozen checks alone. Cells count the logic
+cells of the final DEF without taps and fill.
+
+R12 is the whole flow, ECO and sign-off of both
+layouts from a clean clone of a3f153d with ``--record``, with the layout of
+E8, and ends with SIGNOFF PASS for ``smem`` and ``smem_eco1``; its row gives
+the ECO layout's sign-off figures.

@@ -16,3 +16,20 @@ smem,setup_slack_ns,0.026333
 smem,synth_cells,50778
 smem,timed_endpoints,91230
 smem,wire_length_um,1.57109e+06
+smem_eco1,bench_cycles,5039
+smem_eco1,bench_read_latency_cycles,7
+smem_eco1,bench_read_tiles_per_kcycle,1000
+smem_eco1,bench_write_tiles_per_kcycle,1000
+smem_eco1,cell_area_um2,12547.2
+smem_eco1,core_area_um2,47044.8
+smem_eco1,die_area_um2,47516.4
+smem_eco1,excepted_endpoints,792
+smem_eco1,exceptions,10
+smem_eco1,hold_slack_ns,0.012395
+smem_eco1,max_delays_ns,0.937
+smem_eco1,period_ns,0.937
+smem_eco1,power_mw,83.2537
+smem_eco1,setup_slack_ns,0.026066
+smem_eco1,synth_cells,50438
+smem_eco1,timed_endpoints,91490
+smem_eco1,wire_length_um,1.57882e+06

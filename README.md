@@ -13,74 +13,83 @@ The picture is the routed design of run G3, the layout of release 1.1,
 drawn by `make picture-routed` (full size in `doc/images/routed.png`, the
 placed design in `doc/images/placed_small.png`): SRAMs in four mirrored pairs
 at mid-height, the hub between the second and third pair, and the keep-out at
-the northeast corner. The grid's M7 straps are the vertical stripes.
+the northeast corner. The grid's M7 straps are the vertical stripes. The
+corner of the die that the ECO of release 1.2 patched, beside the keep-out,
+is drawn from run E8 by `make eco-picture` in
+`doc/images/eco1_patch_small.png`.
 
 ## Status
 
-**Release 1.1 is signed off.** It is the design of commit 1f2cbad (tag
-`v1.1`), whose record is [runs/release_1_1.rst](runs/release_1_1.rst). A
-clean clone of that commit with the locked limits beside it and an empty build
-folder, given `make signoff SIGNOFF_ARGS=--release`, rebuilt the layout of run
-G3 and ended with `SIGNOFF PASS smem: 30 passed; not applicable: frozen,
-antenna, levels, faults` (the 1.1 release run, 1 h 41 min in all, 1 h 25 min
-of it the sign-off), with the figures held to runs/signoff.csv and every
-project check of `make check-own` passed.
+**Release 1.1 is signed off**, and **release 1.2 is a candidate** (its record run passed, the run under the release bars is not yet made).
 
-Release 1.1 keeps the frozen RTL (93fb3f6), the outline, the pins, the pin
-order and the SRAM places of 1.0, and has a clock tree planned from the
-register map (clock gates copied by the places of their registers, leaf
-clusters of 32, buffers sized by level), hold chains made one cell, and an ECO
-that moves logic with setup slack to spare to RVT. The plan's clock section
-derives the tree. Both goals of 1.1 are met (83.9 mW against 85.0, 12,482 um2
-against 12,600), with setup +26.3 ps at SS and hold +12.4 ps at FF.
+Release 1.1 is the design of commit 1f2cbad (tag `v1.1`), whose record is
+[runs/release_1_1.rst](runs/release_1_1.rst). A clean clone of that commit
+with the locked limits beside it and an empty build folder, given `make
+signoff SIGNOFF_ARGS=--release`, rebuilt the layout of run G3 and ended with
+`SIGNOFF PASS smem: 30 passed; not applicable: frozen, antenna, levels,
+faults`. The main branch still rebuilds it: the frozen flow makes the same
+final DEF (SHA-256 `185a85d4...1139e2`), and `make signoff` judges it with
+`signoff/smem.toml` as before. To rebuild 1.1 alone, check out `v1.1` (or
+1f2cbad) in a clean clone and run `make signoff SIGNOFF_ARGS=--release`.
 
-Release 1.0 was signed off before it; it is the design of commit 84ab3f9 (tag
-`v1.0`), whose record is [runs/release_1_0.rst](runs/release_1_0.rst). To
-rebuild it, clone the repository, check out `v1.0` (or 84ab3f9), give it an
-empty build folder and run `make signoff SIGNOFF_ARGS=--release`. The flow of
-that commit makes the layout of run F3 again, byte for byte. Make the clone
-where no locked limits lie beside it, as the 1.0 release run was made: the
-locked limits now hold the goals of 1.1, which 1.0's own copy lacks, so the
-lock check would fail there.
+Release 1.2 adds two read-only APB counters, `READ_TILES` (0x010) and
+`WRITE_TILES` (0x014), as a functional ECO on the routed 1.1 database. The RTL
+and bench of 1.1 stay frozen, and their changes are patches in `eco/` that make
+applies to a copy in the build folder. The patch is derived by comparing the
+routed netlist of 1.1 with the patched RTL's synthesis, register by register,
+and applied by `eco/eco1.tcl`: 705 cells added and 212 removed, no cell of 1.1
+moved or resized, 65 new scan flip-flops on four new clock leaves, and the
+touched nets routed again. The abstract and pin order are those of 1.1. Its
+sign-off configuration is `signoff/smem_eco1.toml` with the block's limits
+unchanged, and its record is [runs/release_1_2.rst](runs/release_1_2.rst).
 
-What stays open in 1.1 is listed at the end of its record: 273 hold links of
-two to four cells, 717 hold cells on SRAM inputs, the gate copies' enables
-among the worst setup paths, register clock slew at TT of 54.6 ps against 60,
-port skew of 36.2 ps, global-route demand up to 141% in the hub, and the ECO's
-Vt swaps judged on the ECO session's mixed parasitics. None of them breaks a
+Run R12 rebuilt both from a clean clone of commit a3f153d with the locked
+limits beside it and an empty build folder, given `make signoff
+SIGNOFF_ARGS=--record`: the frozen flow made the final DEF of 1.1 again, the
+ECO made the layout of run E8 again, and the two sign-offs, run side by side,
+ended with `SIGNOFF PASS smem: 29 passed` and `SIGNOFF PASS smem_eco1: 30
+passed` (not applicable: antenna, levels, faults, record; frozen for smem),
+with every own check passing on both layouts. Setup at SS is +26.1 ps and
+hold at FF +12.4 ps in the functional mode (+337 ps and +12.4 ps in shift),
+power 83.3 mW and logic cell area 12,547 um2. The release is made once the
+same `make signoff` under `--release` passes from a clean clone of main.
+
+What stays open in 1.1 is listed at the end of its record. For 1.2 the record
+lists what was not run: saturation is out of the bench's reach and is proved
+on the RTL instead (`make eco-check-counters`), and two reset cases that the
+interface document now states are not run by the bench. None of them breaks a
 limit of the specification.
 
-CI passes (7 steps, 8 minutes, in a clean clone of commit a3b14ca). The
-figures below are those of the 1.1 release run unless the run column names
-another; R11, the `--record` run of commit 8303b70, gave the same.
+CI passes (9 steps, 12.5 min, in a clean clone of commit 9f54aa9 with an empty HOME). The figures below are those of the release runs unless the
+run column names another.
 
-| Target | Specification | 1.0 | 1.1 | Run |
-|---|---|---|---|---|
-| Core clock, setup after placement | WNS no worse than -47 ps at SS | +9.2 ps, TNS 0 | same placement | T2 (57ed0eb) |
-| Core clock, setup | 937 ps at SS, 5% OCV, 30 ps uncertainty; +20 ps kept | +58.1 ps (func, SS) | +26.3 ps (func, SS) | 1.0; 1.1 |
-| Hold | at SS, TT and FF, 8 ps uncertainty; +8 ps kept at FF | +12.4 ps (FF) | +12.4 ps (FF) | 1.0; 1.1 |
-| Slack in both modes, three corners | no negative slack | 36 of 36 items pass | 36 of 36 items pass | 1.0; 1.1 |
-| Workload power at SS, SRAMs at 3 mW | at most 85.0 mW (goal of 1.1) | 88.1 mW | 83.9 mW | 1.0; 1.1 |
-| Logic cell area | at most 12,600 um2 (goal of 1.1) | 13,048 um2 | 12,482 um2 | 1.0; 1.1 |
-| Read throughput | at least 1000 tiles in 1,000 cycles | 1000 | 1000 | 1.0; 1.1 bench (`+test=workload`) |
-| Write throughput | at least 1000 tiles in 1,000 cycles | 1000 | 1000 | 1.0; 1.1 bench (`+test=workload`) |
-| Read latency, conflict-free | at most 8 cycles | 7 | 7 | 1.0; 1.1 bench (`+test=workload`) |
-| Instances after synthesis | about 50,000 (`QUEUE_DEPTH` 2 to 5) | 50,786 at depth 5 | same netlist | 93fb3f6 |
-| Instances after layout | | 81,061 logic cells (6,408 hold cells), 7,376 taps, 8 SRAMs | 76,919 logic cells (3,240 hold cells), 7,376 taps, 8 SRAMs | F3; G3 |
-| Clock tree of `clk` | | 2,741 buffers and 144 gates, 10 levels, 336 to 386 ps at SS | 692 buffers and 719 gates, 8 levels, 301 to 361 ps at SS | F3; G3, `make clock-report` |
-| Outline | 1.2 : 1, 46% utilization at floorplan | 238.788 x 198.990 um, 46.0% | same | F3; G3 |
-| Die area at RTL freeze | at most 47,520 um2 | 47,516 um2 | 47,516 um2 | 1.0; 1.1 |
-| Keep-out | 15 x 15 um at the northeast corner, no cells, no M1 to M5 | held | held | floorplan check |
-| Worst vertical cut through the SRAM row | under 70% of M4 and M6 tracks | 67.6% at placement | same placement | T2 |
-| Grid track share, M6 and M7 | at most 15% and 40% | M6 13.1%, M7 33.8% | M6 13.1%, M7 33.8% | F3; G3, `make check-grid` |
-| M7 feed points | at most 40 um apart | VDD 28.2 um, VSS 28.5 um | VDD 28.2 um, VSS 28.5 um | F3; G3, `make check-feeds` |
-| Shapes on M8, M9, V7, V8 in the GDS | none | none | none | F3; G3, `make check-upper-layers` |
-| SLVT share | at most 35% of cells | 6.2% | 1.2% | F3; G3, `make check-vt` |
-| Static IR drop (estimate, 3 mW per SRAM) | at most 2.5% per rail | worst rail 10.3 mV (1.64%) | VDD 10.8 mV (1.72%), VSS 10.4 mV (1.65%) | 1.0; 1.1 |
-| Register clock slew at TT | at most 60 ps | 28.9 ps | 54.6 ps | F3; G3, `make check-clock` |
-| Scan | 16 chains on `clk`, one on `pclk` | 16 x 1,236 and 43, shift simulation passes | the same | F3; G3, `make check-scan` |
-| DRC | no marker beyond the rules that stock blocks break | 0 on 96 of 480 windows | 0 on 96 of 480 windows | 1.0; 1.1 |
-| Gate simulation, final netlist | every run from every start | 24 of 24 | 24 of 24 | 1.0; 1.1 |
+| Target | Specification | 1.0 | 1.1 | 1.2 | Run |
+|---|---|---|---|---|---|
+| Core clock, setup after placement | WNS no worse than -47 ps at SS | +9.2 ps, TNS 0 | same placement | same placement | T2 (57ed0eb) |
+| Core clock, setup | 937 ps at SS, 5% OCV, 30 ps uncertainty; +20 ps kept | +58.1 ps (func, SS) | +26.3 ps (func, SS) | +26.1 ps (func, SS) | 1.0; 1.1; R12 |
+| Hold | at SS, TT and FF, 8 ps uncertainty; +8 ps kept at FF | +12.4 ps (FF) | +12.4 ps (FF) | +12.4 ps (FF) | 1.0; 1.1; R12 |
+| Slack in both modes, three corners | no negative slack | 36 of 36 items pass | 36 of 36 items pass | 36 of 36 items pass | 1.0; 1.1; R12 |
+| Workload power at SS, SRAMs at 3 mW | at most 85.0 mW (goal of 1.1) | 88.1 mW | 83.9 mW | 83.3 mW | 1.0; 1.1; R12 |
+| Logic cell area | at most 12,600 um2 (goal of 1.1) | 13,048 um2 | 12,482 um2 | 12,547 um2 | 1.0; 1.1; R12 |
+| Read throughput | at least 1000 tiles in 1,000 cycles | 1000 | 1000 | 1000 | 1.0; 1.1; R12 bench (`+test=workload`) |
+| Write throughput | at least 1000 tiles in 1,000 cycles | 1000 | 1000 | 1000 | 1.0; 1.1; R12 bench (`+test=workload`) |
+| Read latency, conflict-free | at most 8 cycles | 7 | 7 | 7 | 1.0; 1.1; R12 bench (`+test=workload`) |
+| Instances after synthesis | about 50,000 (`QUEUE_DEPTH` 2 to 5) | 50,786 at depth 5 | same netlist | 50,446 from the patched RTL | 93fb3f6; R12 |
+| Instances after layout | | 81,061 logic cells (6,408 hold cells), 7,376 taps, 8 SRAMs | 76,919 logic cells (3,240 hold cells), 7,376 taps, 8 SRAMs | 77,412 logic cells (705 added, 212 removed), 7,376 taps, 8 SRAMs | F3; G3; E8 |
+| Clock tree of `clk` | | 2,741 buffers and 144 gates, 10 levels, 336 to 386 ps at SS | 692 buffers and 719 gates, 8 levels, 301 to 361 ps at SS | the 692 buffers of 1.1 and 4 new leaves, 719 gates, 8 levels, 301 to 361 ps at SS | F3; G3, `make clock-report`; E8 stage log |
+| Outline | 1.2 : 1, 46% utilization at floorplan | 238.788 x 198.990 um, 46.0% | same | same | F3; G3; E8 |
+| Die area at RTL freeze | at most 47,520 um2 | 47,516 um2 | 47,516 um2 | 47,516 um2 | 1.0; 1.1; R12 |
+| Keep-out | 15 x 15 um at the northeast corner, no cells, no M1 to M5 | held | held | held | floorplan check (on E8 too) |
+| Worst vertical cut through the SRAM row | under 70% of M4 and M6 tracks | 67.6% at placement | same placement | same placement | T2 |
+| Grid track share, M6 and M7 | at most 15% and 40% | M6 13.1%, M7 33.8% | M6 13.1%, M7 33.8% | M6 13.1%, M7 33.8% | F3; G3; E8, `make check-grid` |
+| M7 feed points | at most 40 um apart | VDD 28.2 um, VSS 28.5 um | VDD 28.2 um, VSS 28.5 um | VDD 28.2 um, VSS 28.5 um | F3; G3; E8, `make check-feeds` |
+| Shapes on M8, M9, V7, V8 in the GDS | none | none | none | none | F3; G3; E8, `make check-upper-layers` |
+| SLVT share | at most 35% of cells | 6.2% | 1.2% | 1.6% | F3; G3; E8, `make check-vt` |
+| Static IR drop (estimate, 3 mW per SRAM) | at most 2.5% per rail | worst rail 10.3 mV (1.64%) | VDD 10.8 mV (1.72%), VSS 10.4 mV (1.65%) | worst rail 10.8 mV (1.71%) | 1.0; 1.1; R12 |
+| Register clock slew at TT | at most 60 ps | 28.9 ps | 54.6 ps | 54.6 ps | F3; G3; E8, `make check-clock` |
+| Scan | 16 chains on `clk`, one on `pclk` | 16 x 1,236 and 43, shift simulation passes | the same | 15 x 1,236, 1,300 and 44, shift simulation passes | F3; G3; E8, `make check-scan` |
+| DRC | no marker beyond the rules that stock blocks break | 0 on 96 of 480 windows | 0 on 96 of 480 windows | 0 on 96 of 480 windows | 1.0; 1.1; R12 |
+| Gate simulation, final netlist | every run from every start | 24 of 24 | 24 of 24 | 24 of 24 | 1.0; 1.1; R12 |
 
 Runs are listed in [runs/README.rst](runs/README.rst). F3 is the layout of
 release 1.0 and G3 that of 1.1 (flow of commit d18e026). R11 is the whole
@@ -110,7 +119,7 @@ G3, 6.8 ps on F3). The integration notes are in
 ## Layout of the repository
 
 | Folder | Contents |
-|---|---|
+|---|---|---|---|---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | testbench, reference model, SRAM and clock-gate models |
 | `model/` | Murphi models of ordering and replay (`make model`) |
@@ -123,6 +132,8 @@ G3, 6.8 ps on F3). The integration notes are in
 | `runs/` | table of runs and their records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `tests/cases/` | bad inputs that the project's own checks must reject |
+| `eco/` | the ECO of release 1.2: RTL and bench patches, the patch derivation, the stage script and its settings |
+| `designs/` | the design description of the patched sources of 1.2 |
 
 ## Building
 
@@ -147,13 +158,25 @@ make check-own        # the project's own checks on the latest layout
 make check-own-bad    # each own check on its bad input, which must fail
 make equivalence      # a netlist against the RTL
 make model            # Murphi models, outside CI
+
+make eco-sources      # patched RTL and bench of 1.2 in build/eco1/src
+make eco-synth        # their netlist, by the frozen synthesis script
+make eco-patch        # the functional patch against the final layout of 1.1
+make eco1             # the ECO on that layout: build/eco1/pnr/8_eco1.{odb,def,gds}
+make eco-views        # views of 1.2; make eco-views-update copies the timing models to views/eco1
+make eco-check-own    # the own checks on the ECO layout, and the counters' proof
+make eco-equivalence  # the ECO's final netlist against the patched RTL
 ```
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It derives the technology, runs the sign-off's function checks (lock,
 design, bench, coverage, mutants), the flow through placement,
 `signoff run --early` on the placed design, the floorplan check with its bad
-cases, and the equivalence check of the placed netlist, and ends with a count
-of passed and failed steps.
+cases, and the equivalence check of the placed netlist, then applies the
+patches of 1.2 and runs the sign-off's function checks on them, and ends with
+a count of passed and failed steps. `make signoff` runs the whole sign-off of
+1.1 and of the ECO of 1.2 side by side, then the own checks on both layouts.
+The ECO's patch derivation needs Python 3 and the `z3` command, and the
+counters' proof needs SymbiYosys with the Yices solver.
 
 `build/` is a working folder and is never committed.
