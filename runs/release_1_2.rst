@@ -150,7 +150,10 @@ The ECO's ``frozen`` check gave 705 cells added, 212 removed, 0 resized,
 3,000. ``mutants`` caught 28 of 30 and 18 of 20 and left the same three
 survivors of 1.1 logic (``replay_write``, ``deliver``, ``access``) and one
 in the new counter, bit 22 of ``write_tiles`` stuck at 0, which only a count
-near 2^22 shows. ``make check-own`` passed on the 1.1 layout, and ``make eco-check-own`` on the ECO layout, the counters' proof included.
+near 2^22 shows. ``make check-own`` passed on the 1.1 layout, and ``make eco-check-own`` on the ECO layout, the counters' proof included. The whole
+make took 1 h 36 min. The final DEF of the ECO has the SHA-256 sum
+``e6d2bb9b...cc20db``, the same as E8's own build, for the next rebuild to
+compare against.
 
 The new registers' clocks and worst paths (build/eco1/pnr/8_eco1_registers.txt,
 SS) show launch and capture on leaves of one parent::
