@@ -197,5 +197,7 @@ Left open
 - The sign-off's DRC ran on 96 of the die's 480 windows, as for 1.1. Whether
   they include the patch's area was not read. The router's own checker found
   no violation after the ECO's route.
+- The plan's section on the ECO, with its estimate, was written after runs E1
+  to E6, from the derived patch and their counts, and not before the first run.
 - The run under the release bars is not made yet.
 - Whatever release 1.1 left open stays open (runs/release_1_1.rst).
