@@ -32,6 +32,7 @@ E6     (4)       5           ECO, GDS      +22.7   0        +13.1  0         0  
 E7     (4)       5           ECO, GDS      +7.9    0        +13.1  0         0      n/a     n/a                         release_1_2.rst
 E8     e4901f9   5           ECO, GDS      +23.1   0        +13.1  0         0      77,412  n/a                         release_1_2.rst
 R12    a3f153d   5           sign-off      +26.1   0        +12.4  0         0      77,412  12,547 cells                release_1_2.rst
+1.2    3a8be5e   5           release       +26.1   0        +12.4  0         0      77,412  12,547 cells                release_1_2.rst
 =====  ========  ==========  ============  ======  =======  =====  ========  =====  ======  ==========================  ==============================
 
 Runs F1 and F3 give the sign-off's worst setup (func, SS) and hold (FF), and
@@ -73,4 +74,5 @@ cells of the final DEF without taps and fill.
 R12 is the whole flow, ECO and sign-off of both
 layouts from a clean clone of a3f153d with ``--record``, with the layout of
 E8, and ends with SIGNOFF PASS for ``smem`` and ``smem_eco1``; its row gives
-the ECO layout's sign-off figures.
+the ECO layout's sign-off figures. Release 1.2 is the same two layouts judged under the
+release bars from a clean clone of 3a8be5e, also SIGNOFF PASS for both.

@@ -15,7 +15,8 @@ Before and after
 
 Release 1.1 is run G3 (rebuilt by its release run), release 1.2 is run E8
 (commit e4901f9), rebuilt by R12, the whole flow and sign-off from a clean
-clone of commit a3f153d with ``--record``. Figures are R12's sign-off's
+clone of commit a3f153d with ``--record``, and by the release run of commit
+3a8be5e. Figures are R12's sign-off's
 unless marked as the flow's or an own check's.
 
 ==============================  ========================  ========================
@@ -170,6 +171,23 @@ arrive within 5 ps of them, the queue registers that launch into them 10 to
 earlier. No path of a new register keeps less than 28.9 ps at the flow's
 extraction.
 
+Release run
+-----------
+
+The release run is the same make under ``--release`` from a clean clone of
+commit 3a8be5e with the locked limits beside it and an empty build folder.
+It rebuilt the final DEF of 1.1 (``185a85d4...1139e2``) and the ECO's final
+DEF (``e6d2bb9b...cc20db``) byte for byte, and the two sign-offs, side by side
+(1 h 11 min and 1 h 7 min, 9.4 GB and 12.9 GB at most), ended::
+
+    SIGNOFF PASS smem: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS smem_eco1: 31 passed; not applicable: antenna, levels, faults
+
+``record`` held all 19 figures of each to runs/signoff.csv, ``goals`` passed
+14 of 14 for the ECO (the frozen counts, the margins in both modes, power and
+area), and ``make check-own`` and ``make eco-check-own`` passed on the two layouts, the
+counters' proof included. The whole make took 1 h 41 min.
+
 Left open
 ---------
 
@@ -199,5 +217,4 @@ Left open
   no violation after the ECO's route.
 - The plan's section on the ECO, with its estimate, was written after runs E1
   to E6, from the derived patch and their counts, and not before the first run.
-- The run under the release bars is not made yet.
 - Whatever release 1.1 left open stays open (runs/release_1_1.rst).

@@ -20,7 +20,8 @@ is drawn from run E8 by `make eco-picture` in
 
 ## Status
 
-**Release 1.1 is signed off**, and **release 1.2 is a candidate** (its record run passed, the run under the release bars is not yet made).
+**Release 1.2 is signed off**, on top of release 1.1, which stays signed off
+and is rebuilt byte for byte by the same make.
 
 Release 1.1 is the design of commit 1f2cbad (tag `v1.1`), whose record is
 [runs/release_1_1.rst](runs/release_1_1.rst). A clean clone of that commit
@@ -51,8 +52,15 @@ ended with `SIGNOFF PASS smem: 29 passed` and `SIGNOFF PASS smem_eco1: 30
 passed` (not applicable: antenna, levels, faults, record; frozen for smem),
 with every own check passing on both layouts. Setup at SS is +26.1 ps and
 hold at FF +12.4 ps in the functional mode (+337 ps and +12.4 ps in shift),
-power 83.3 mW and logic cell area 12,547 um2. The release is made once the
-same `make signoff` under `--release` passes from a clean clone of main.
+power 83.3 mW and logic cell area 12,547 um2.
+
+The release run of 1.2 is the same make under `--release` from a clean clone
+of commit 3a8be5e (local tag `v1.2`): it rebuilt both layouts byte for byte
+(the ECO's final DEF has SHA-256 `e6d2bb9b...cc20db`) and ended with `SIGNOFF
+PASS smem: 30 passed; not applicable: frozen, antenna, levels, faults` and
+`SIGNOFF PASS smem_eco1: 31 passed; not applicable: antenna, levels, faults`,
+with the figures held to runs/signoff.csv and every own check passing on both
+layouts. Release 1.2 is the design of commit 3a8be5e.
 
 What stays open in 1.1 is listed at the end of its record. For 1.2 the record
 lists what was not run: saturation is out of the bench's reach and is proved
@@ -60,36 +68,37 @@ on the RTL instead (`make eco-check-counters`), and two reset cases that the
 interface document now states are not run by the bench. None of them breaks a
 limit of the specification.
 
-CI passes (9 steps, 12.5 min, in a clean clone of commit 9f54aa9 with an empty HOME). The figures below are those of the release runs unless the
+CI passes (9 steps, 21.6 min at low priority beside the 1.2 release run, in a
+clean clone of commit d3af286 with an empty HOME). The figures below are those of the release runs unless the
 run column names another.
 
 | Target | Specification | 1.0 | 1.1 | 1.2 | Run |
 |---|---|---|---|---|---|
 | Core clock, setup after placement | WNS no worse than -47 ps at SS | +9.2 ps, TNS 0 | same placement | same placement | T2 (57ed0eb) |
-| Core clock, setup | 937 ps at SS, 5% OCV, 30 ps uncertainty; +20 ps kept | +58.1 ps (func, SS) | +26.3 ps (func, SS) | +26.1 ps (func, SS) | 1.0; 1.1; R12 |
-| Hold | at SS, TT and FF, 8 ps uncertainty; +8 ps kept at FF | +12.4 ps (FF) | +12.4 ps (FF) | +12.4 ps (FF) | 1.0; 1.1; R12 |
-| Slack in both modes, three corners | no negative slack | 36 of 36 items pass | 36 of 36 items pass | 36 of 36 items pass | 1.0; 1.1; R12 |
-| Workload power at SS, SRAMs at 3 mW | at most 85.0 mW (goal of 1.1) | 88.1 mW | 83.9 mW | 83.3 mW | 1.0; 1.1; R12 |
-| Logic cell area | at most 12,600 um2 (goal of 1.1) | 13,048 um2 | 12,482 um2 | 12,547 um2 | 1.0; 1.1; R12 |
-| Read throughput | at least 1000 tiles in 1,000 cycles | 1000 | 1000 | 1000 | 1.0; 1.1; R12 bench (`+test=workload`) |
-| Write throughput | at least 1000 tiles in 1,000 cycles | 1000 | 1000 | 1000 | 1.0; 1.1; R12 bench (`+test=workload`) |
-| Read latency, conflict-free | at most 8 cycles | 7 | 7 | 7 | 1.0; 1.1; R12 bench (`+test=workload`) |
-| Instances after synthesis | about 50,000 (`QUEUE_DEPTH` 2 to 5) | 50,786 at depth 5 | same netlist | 50,446 from the patched RTL | 93fb3f6; R12 |
+| Core clock, setup | 937 ps at SS, 5% OCV, 30 ps uncertainty; +20 ps kept | +58.1 ps (func, SS) | +26.3 ps (func, SS) | +26.1 ps (func, SS) | 1.0; 1.1; 1.2 |
+| Hold | at SS, TT and FF, 8 ps uncertainty; +8 ps kept at FF | +12.4 ps (FF) | +12.4 ps (FF) | +12.4 ps (FF) | 1.0; 1.1; 1.2 |
+| Slack in both modes, three corners | no negative slack | 36 of 36 items pass | 36 of 36 items pass | 36 of 36 items pass | 1.0; 1.1; 1.2 |
+| Workload power at SS, SRAMs at 3 mW | at most 85.0 mW (goal of 1.1) | 88.1 mW | 83.9 mW | 83.3 mW | 1.0; 1.1; 1.2 |
+| Logic cell area | at most 12,600 um2 (goal of 1.1) | 13,048 um2 | 12,482 um2 | 12,547 um2 | 1.0; 1.1; 1.2 |
+| Read throughput | at least 1000 tiles in 1,000 cycles | 1000 | 1000 | 1000 | 1.0; 1.1; 1.2 bench (`+test=workload`) |
+| Write throughput | at least 1000 tiles in 1,000 cycles | 1000 | 1000 | 1000 | 1.0; 1.1; 1.2 bench (`+test=workload`) |
+| Read latency, conflict-free | at most 8 cycles | 7 | 7 | 7 | 1.0; 1.1; 1.2 bench (`+test=workload`) |
+| Instances after synthesis | about 50,000 (`QUEUE_DEPTH` 2 to 5) | 50,786 at depth 5 | same netlist | 50,446 from the patched RTL | 93fb3f6; 1.2 |
 | Instances after layout | | 81,061 logic cells (6,408 hold cells), 7,376 taps, 8 SRAMs | 76,919 logic cells (3,240 hold cells), 7,376 taps, 8 SRAMs | 77,412 logic cells (705 added, 212 removed), 7,376 taps, 8 SRAMs | F3; G3; E8 |
 | Clock tree of `clk` | | 2,741 buffers and 144 gates, 10 levels, 336 to 386 ps at SS | 692 buffers and 719 gates, 8 levels, 301 to 361 ps at SS | the 692 buffers of 1.1 and 4 new leaves, 719 gates, 8 levels, 301 to 361 ps at SS | F3; G3, `make clock-report`; E8 stage log |
 | Outline | 1.2 : 1, 46% utilization at floorplan | 238.788 x 198.990 um, 46.0% | same | same | F3; G3; E8 |
-| Die area at RTL freeze | at most 47,520 um2 | 47,516 um2 | 47,516 um2 | 47,516 um2 | 1.0; 1.1; R12 |
+| Die area at RTL freeze | at most 47,520 um2 | 47,516 um2 | 47,516 um2 | 47,516 um2 | 1.0; 1.1; 1.2 |
 | Keep-out | 15 x 15 um at the northeast corner, no cells, no M1 to M5 | held | held | held | floorplan check (on E8 too) |
 | Worst vertical cut through the SRAM row | under 70% of M4 and M6 tracks | 67.6% at placement | same placement | same placement | T2 |
 | Grid track share, M6 and M7 | at most 15% and 40% | M6 13.1%, M7 33.8% | M6 13.1%, M7 33.8% | M6 13.1%, M7 33.8% | F3; G3; E8, `make check-grid` |
 | M7 feed points | at most 40 um apart | VDD 28.2 um, VSS 28.5 um | VDD 28.2 um, VSS 28.5 um | VDD 28.2 um, VSS 28.5 um | F3; G3; E8, `make check-feeds` |
 | Shapes on M8, M9, V7, V8 in the GDS | none | none | none | none | F3; G3; E8, `make check-upper-layers` |
 | SLVT share | at most 35% of cells | 6.2% | 1.2% | 1.6% | F3; G3; E8, `make check-vt` |
-| Static IR drop (estimate, 3 mW per SRAM) | at most 2.5% per rail | worst rail 10.3 mV (1.64%) | VDD 10.8 mV (1.72%), VSS 10.4 mV (1.65%) | worst rail 10.8 mV (1.71%) | 1.0; 1.1; R12 |
+| Static IR drop (estimate, 3 mW per SRAM) | at most 2.5% per rail | worst rail 10.3 mV (1.64%) | VDD 10.8 mV (1.72%), VSS 10.4 mV (1.65%) | worst rail 10.8 mV (1.71%) | 1.0; 1.1; 1.2 |
 | Register clock slew at TT | at most 60 ps | 28.9 ps | 54.6 ps | 54.6 ps | F3; G3; E8, `make check-clock` |
 | Scan | 16 chains on `clk`, one on `pclk` | 16 x 1,236 and 43, shift simulation passes | the same | 15 x 1,236, 1,300 and 44, shift simulation passes | F3; G3; E8, `make check-scan` |
-| DRC | no marker beyond the rules that stock blocks break | 0 on 96 of 480 windows | 0 on 96 of 480 windows | 0 on 96 of 480 windows | 1.0; 1.1; R12 |
-| Gate simulation, final netlist | every run from every start | 24 of 24 | 24 of 24 | 24 of 24 | 1.0; 1.1; R12 |
+| DRC | no marker beyond the rules that stock blocks break | 0 on 96 of 480 windows | 0 on 96 of 480 windows | 0 on 96 of 480 windows | 1.0; 1.1; 1.2 |
+| Gate simulation, final netlist | every run from every start | 24 of 24 | 24 of 24 | 24 of 24 | 1.0; 1.1; 1.2 |
 
 Runs are listed in [runs/README.rst](runs/README.rst). F3 is the layout of
 release 1.0 and G3 that of 1.1 (flow of commit d18e026). R11 is the whole
