@@ -123,7 +123,10 @@ the sign-off holds them equal to a new build. `make check-top` places the
 abstract in an empty top in R0 and MX, routes sample pins on every edge and
 compares the port arcs with the block's own timing (at most 5.9 ps apart on
 G3, 6.8 ps on F3). The integration notes are in
-[doc/integration.rst](doc/integration.rst).
+[doc/integration.rst](doc/integration.rst). For release 1.2, `make
+eco-views` builds the same views from the ECO layout into `build/eco1/views`.
+Its timing models are committed in `views/eco1`, and its abstract and pin
+order are those of 1.1, which the sign-off of 1.2 holds equal.
 
 ## Layout of the repository
 
