@@ -81,15 +81,17 @@ E3        medium    "Starts to issue at that edge" reads two ways,  The interfac
                     tile can only be checked to within about 85     when the core sees a request (third ``clk``
                     tiles.                                          edge after the ``pclk`` edge that samples
                                                                     ``apb_psel``, or one later).
-E4        medium    A counter read that the core has taken when     The interface document states both outcomes     Not covered by a bench run; left open
-                    ``rst_n`` is first seen low can complete with   and that which one is not specified. The RTL
-                    the count from before the reset, or be taken    is that of 1.1 here.
-                    again after it. The document only covered an
+E4        medium    A counter read that the core has taken when     The interface document states both outcomes     ``core_reset`` (a read of each counter and a
+                    ``rst_n`` is first seen low can complete with   and that which one is not specified. The RTL    clear, taken by the core 0 to 30 edges before
+                    the count from before the reset, or be taken    is that of 1.1 here.                            the reset, with resets of 1 to 40 cycles; both
+                    again after it. The document only covered an                                                    outcomes occur)
                     access made during the reset.
-E5        medium    Saturation at 2^32-1 needs about 4.3e9 tiles,   None in the bench, which only drives the        Not covered; the mutants of the saturation
-                    and the counters cannot be written, so no run   ports. The final netlist is proved equal to     terms survive, as runs/release_1_2.rst lists
-                    from the ports reaches it and a counter that    the patched RTL, so the RTL's saturation logic
-                    wraps survives.                                 stands for it.
+E5        medium    Saturation at 2^32-1 needs about 4.3e9 tiles,   None in the bench, which only drives the        Not covered. The sign-off allows no bench that
+                    and the counters cannot be written, so no run   ports. The final netlist is proved equal to     reaches inside the block, so no run can preset
+                    from the ports reaches it and a counter that    the patched RTL, so the RTL's saturation logic  a counter, and the mutant of bit 22 of
+                    wraps survives.                                 stands for it.                                  ``write_tiles`` survives.
+                                                                                                                    ``make eco-check-counters`` proves the
+                                                                                                                    saturating step on the RTL.
 E6        medium    The RTL ties ``scan_out`` low while the layout  The derivation compares functional endpoints    Run E1 and every later derivation
                     drives it from the chains, so their signatures  with ``scan_en`` low and leaves the scan        (eco/derive_patch.py)
                     differ and a rule that every signature outside  outputs out. The plan now says so.
@@ -102,10 +104,10 @@ E7        low       Fill is taken out and placed again over the     The sign-off
 E8        low       The plan's module table put the conflict        The table is corrected: ``smem_issue`` gives    The derivation finds the 106 changed registers
                     counters in ``smem_issue``, while the ECO       the tile start, and the counters are in         under ``u_regs``
                     takes them as registers under ``u_regs``.       ``smem_regs``.
-E9        low       A ``MODE`` write that waits through a core      The interface document states that the core     Not covered by a bench run for a ``MODE``
-                    reset holds every ready low from the cycle      sees a waiting access at the first edge after   write; ``core_reset`` holds reads over the
-                    after the core sees it, which could refuse the  it leaves reset, so the first-cycle transfer    reset
-                    transfer offered in the first cycle after the   is still accepted.
+E9        low       A ``MODE`` write that waits through a core      The interface document states that the core     ``core_reset`` (a ``MODE`` write made during
+                    reset holds every ready low from the cycle      sees a waiting access at the first edge after   the reset, a tile on every source in the first
+                    after the core sees it, which could refuse the  it leaves reset, so the first-cycle transfer    cycle after it, every ready low until the mode
+                    transfer offered in the first cycle after the   is still accepted.                              applies, and rows read back under both modes)
                     reset.
 ========  ========  ==============================================  ==============================================  ==============================================
 

@@ -524,7 +524,171 @@ diff --git a/tb/smem_tb.sv b/tb/smem_tb.sv
          expect_mode(0);
          check_counters();
        end
-@@ -1651,7 +1791,7 @@ package smem_bench_pkg;
+@@ -1642,6 +1782,163 @@ package smem_bench_pkg;
+       expect_mode(0);
+       for (int n = 0; n < 40; n++) void'(send_read(rows_free(0, 0, 127), below(4), below(2)));
+       check_counters();
++
++      // ACCESSES TAKEN BY THE CORE BEFORE THE RESET
++      reset_after_take_sweep();
++
++      // MODE WRITE WAITING THROUGH THE RESET
++      mode_through_reset();
++    endtask
++
++    // A counter read, or a clear for counter -1, that the core has taken when
++    // rst_n is first seen low, distance edges after the last edge at which the
++    // core can take it. Tells whether a read gave the count from before the reset.
++    task reset_after_take(input int counter, input int distance, input int length, output bit kept);
++      tile_request first [3];
++      longint old_count;
++      longint reset_edge;
++      longint at;
++
++      // Known counts, none of them zero
++      for (int n = 0; n <= distance % 3; n++) begin
++        logic [87:0] rows = rows_degree(2 + below(3), 0);
++        void'(send_write(n % 2 == 0 ? CPW : TST, rows, random_tile()));
++        void'(send_read(rows_shuffled(rows), below(4), below(2)));
++      end
++      wait_idle();
++      old_count = counter >= 0 ? expected_count(counter) : 0;
++
++      // ACCESS, THEN THE RESET
++      set_fork_busy(1'b1);
++      set_fork_cycle(0);
++      set_apb_start(-1);
++      fork
++        begin
++          if (counter >= 0) apb_read(counter_addr(counter), fork_value, 300);
++          else apb_write(ADDR_CLEAR, 32'h1, 300);
++          set_fork_cycle(cycle);
++          set_fork_busy(1'b0);
++        end
++      join_none
++      while (apb_start < 0) tick();
++      // The core takes the request at the third or fourth edge after the setup edge
++      reset_edge = apb_start + 4 + distance;
++      while (cycle < reset_edge - 1) tick();
++      set_core_reset(1'b0);
++      tick(length);
++      set_core_reset(1'b1);
++      at = cycle + 2;
++      first[REQ] = send_read(rows_free(0), below(4), below(2), 0, at);
++      first[CPW] = send_write(CPW, rows_free(0), random_tile(), 0, at);
++      first[TST] = send_write(TST, rows_free(0), random_tile(), 0, at);
++      while (fork_busy) tick();
++      wait_idle();
++      if (fork_cycle <= reset_edge) fail($sformatf("bench: access ended at edge %0d, before the reset at %0d", fork_cycle, reset_edge));
++      foreach (first[s])
++        if (first[s].accepted != at) fail($sformatf("source %0d offered in the first cycle after reset, accepted at %0d, not %0d", s, first[s].accepted, at));
++
++      // OUTCOME
++      // The tiles of the first cycle start two edges after the core takes the
++      // access again, so a count from after the reset is 0.
++      kept = 1'b0;
++      if (counter < 0) begin
++        check_counters();
++        return;
++      end
++      kept = fork_value === 32'(old_count);
++      if (!kept && (fork_value !== 32'h0 || fork_cycle <= reset_exit))
++        fail($sformatf("%s read taken %0d edges before the reset gave %0d at edge %0d, expected %0d from before or 0 after the reset at %0d",
++                       counter_name(counter), distance, fork_value, fork_cycle, old_count, reset_exit));
++    endtask
++
++    // The reset falls 0 to 30 edges after the core takes the access, which spans
++    // the time that the acknowledge needs to cross back
++    task reset_after_take_sweep();
++      int kept [COUNTERS];
++      int length [4] = '{1, 3, 12, 40};
++      foreach (kept[counter]) kept[counter] = 0;
++      for (int step = 0; step < 11; step++) begin
++        for (int counter = -1; counter < COUNTERS; counter++) begin
++          bit outcome;
++          reset_after_take(counter, 3 * step, length[(step + counter + 1) % 4], outcome);
++          if (outcome) kept[counter]++;
++        end
++      end
++      foreach (kept[counter])
++        $display("%s read across a core reset: %0d of 11 gave the count from before it", counter_name(counter), kept[counter]);
++    endtask
++
++    // A MODE write made during a core reset waits, and the core sees it at the
++    // first edge after the reset. Tiles offered in the first cycle go in at that
++    // edge under the reset mode, every ready then stays low until the new mode
++    // is applied, and tiles that wait for it run under the new mode.
++    task mode_through_reset();
++      tile_request first [3];
++      tile_request later [3];
++      logic [87:0] rows [5];
++      longint at;
++      int held = 0;
++
++      // Unaligned groups on odd words fall in other banks under mode 1
++      for (int n = 0; n < 5; n++) rows[n] = rows_strided(8 * (1 + 2 * (20 * n + below(20))) + 1 + below(7), 1);
++      set_mode(0);
++      void'(send_write(CPW, rows[0], random_tile()));
++      set_mode(3);
++
++      // WRITE MADE DURING THE RESET
++      tick();
++      set_core_reset(1'b0);
++      tick(4);
++      set_mode_busy(1'b1);
++      set_fork_busy(1'b1);
++      set_fork_cycle(0);
++      fork
++        begin
++          apb_write(ADDR_MODE, 32'h1, 300);
++          set_fork_cycle(cycle);
++          set_fork_busy(1'b0);
++        end
++      join_none
++      tick(60);
++      if (!fork_busy) fail("MODE write completed while the core was in reset");
++      set_core_reset(1'b1);
++
++      // FIRST CYCLE, THEN TILES THAT WAIT FOR THE MODE
++      at = cycle + 2;
++      first[REQ] = send_read(rows_shuffled(rows[0]), 0, 1'b0, 0, at);
++      first[CPW] = send_write(CPW, rows[1], random_tile(), 0, at);
++      first[TST] = send_write(TST, rows[2], random_tile(), 0, at);
++      later[CPW] = send_write(CPW, rows[3], random_tile(), 0, at + 1);
++      later[TST] = send_write(TST, rows[4], random_tile(), 0, at + 1);
++      while (cycle < at) tick();
++      model.set_mode(1);
++      foreach (first[s])
++        if (first[s].accepted != at) fail($sformatf("source %0d offered in the first cycle after reset with a MODE write waiting, accepted at %0d, not %0d", s, first[s].accepted, at));
++
++      // EVERY READY LOW UNTIL THE MODE IS APPLIED
++      tick();
++      while (sampled_ready == 3'b000 && held < 100) begin
++        held++;
++        tick();
++      end
++      if (held == 0) fail("ready high in the cycle after the core saw a MODE write that waited through the reset");
++      if (held >= 100) fail("MODE write that waited through the reset never applied");
++      if (fork_cycle != 0 && fork_cycle < cycle - 1) fail("MODE write completed before the mode was applied");
++      while (fork_busy) tick();
++      set_mode_busy(1'b0);
++      wait_idle();
++      for (int s = CPW; s <= TST; s++)
++        if (later[s].accepted != at + 1 + held) fail($sformatf("source %0d accepted at %0d after a mode hold that ended at %0d", s, later[s].accepted, at + 1 + held));
++
++      // READ BACK UNDER EACH MODE
++      expect_mode(1);
++      void'(send_read(rows_shuffled(rows[3]), 2, 1'b0));
++      void'(send_read(rows[4], 3, 1'b1));
++      check_counters();
++      set_mode(0);
++      void'(send_read(rows_shuffled(rows[1]), 1, 1'b1));
++      void'(send_read(rows[2], 2, 1'b0));
++      check_counters();
+     endtask
+ 
+     // With hold set, the master keeps an unmapped access going through the reset
+@@ -1651,7 +1948,7 @@ package smem_bench_pkg;
        #0.5;
        set_apb_reset(1'b0);
        set_apb_abort(1'b1);
@@ -533,7 +697,7 @@ diff --git a/tb/smem_tb.sv b/tb/smem_tb.sv
        else drive_apb(1'b0, 1'b0);
        repeat (cycles - 1) @(posedge vif.pclk);
        #0.5;
-@@ -1679,7 +1819,8 @@ package smem_bench_pkg;
+@@ -1679,7 +1976,8 @@ package smem_bench_pkg;
        if (value !== 32'h0) fail($sformatf("MODE reads %h after the APB reset", value));
  
        // ABANDONED ACCESSES, THEN ONE IN THE FIRST CYCLE AFTER
@@ -543,7 +707,7 @@ diff --git a/tb/smem_tb.sv b/tb/smem_tb.sv
          int first = model.issued_low;
          set_fork_busy(1'b1);
          fork
-@@ -1688,18 +1829,25 @@ package smem_bench_pkg;
+@@ -1688,18 +1986,25 @@ package smem_bench_pkg;
              bit error;
              int waits;
              bit abandoned;
@@ -573,7 +737,7 @@ diff --git a/tb/smem_tb.sv b/tb/smem_tb.sv
              if (message != "") fail(message);
            end
          end else begin
-@@ -1787,10 +1935,10 @@ package smem_bench_pkg;
+@@ -1787,10 +2092,10 @@ package smem_bench_pkg;
  
        // PULSES DURING TRAFFIC, COUNTERS KEPT
        start_stream();
@@ -586,7 +750,7 @@ diff --git a/tb/smem_tb.sv b/tb/smem_tb.sv
        end
        stop_stream();
        check_counters();
-@@ -1914,7 +2062,8 @@ package smem_bench_pkg;
+@@ -1914,7 +2219,8 @@ package smem_bench_pkg;
          set_stream_high(stream_word_low == 0 ? 255 : stream_word_low + 5);
          start_stream();
          tick(300 + below(300));

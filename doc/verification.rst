@@ -1,0 +1,91 @@
+Verification
+============
+
+The testbench drives ``smem`` at its ports only. It checks every returned
+tile, every ready and every register read against a reference model of the
+interface document. Each run is named by its ``+test`` argument. Release 1.2
+keeps the frozen bench of release 1.1 and adds its cases by a patch, which
+``make eco-sources`` applies to a copy in the build folder together with the
+RTL patch.
+
+The sign-off allows at most twelve runs and no reference from the bench into
+the block. Release 1.1 already has twelve runs, so the cases of 1.2 are added
+to existing runs.
+
+Cases of release 1.2
+--------------------
+
+===============  ==========================================================
+Run              Case
+===============  ==========================================================
+every run        All four counters are read with the block drained and
+                 must match the model at one clear point.
+``conflicts``    Writes to ``READ_TILES`` and ``WRITE_TILES`` during
+                 traffic fail and change no count.
+``apb``          The new addresses and the unmapped ones next to them,
+                 back-to-back reads, and a tile on each source accepted -2
+                 to +4 edges from the setup edge of a counter read or a
+                 clear.
+``apb_reset``    A read of ``READ_TILES`` and a write to ``WRITE_TILES``
+                 abandoned by the APB reset.
+``core_reset``   Reads of ``READ_TILES`` and ``WRITE_TILES`` made during a
+                 core reset return 0 after it.
+``core_reset``   A counter read or a clear that the core has taken when
+                 ``rst_n`` is first seen low (design review, row E4).
+``core_reset``   A ``MODE`` write that waits through a core reset (design
+                 review, row E9).
+``random``       Each counter read during traffic, and a clear in traffic.
+===============  ==========================================================
+
+Access taken before a core reset
+--------------------------------
+
+The block is drained with a known, non-zero count in every counter. A counter
+read or a clear is then started, and ``rst_n`` is first seen low 0 to 30
+edges, in steps of 3, after the last edge at which the core can take the
+request. That edge is the fourth after the ``pclk`` edge that samples the
+setup phase. The resets last 1, 3, 12 or 40 cycles, and each counter and the
+clear get eleven trials. A tile is offered on every source in the first cycle
+after the reset and must be accepted there.
+
+A read must give either the count from before the reset or, once the core has
+left reset, 0. The tiles of the first cycle start two edges after the core
+takes the access again, so they are not in a count from after the reset. Any
+other value fails, and so does 0 returned while the core is still in reset.
+After a clear, the counters must hold exactly the tiles of the first cycle,
+which catches a clear that is taken again too late. On the 1.2 RTL both
+outcomes occur for every counter, with 3 to 5 of the 11 reads giving the count
+from before the reset.
+
+Mode write through a core reset
+-------------------------------
+
+With mode 3 in force, a ``MODE`` write of 1 is made 4 cycles into a core reset
+of 64 cycles. The write must not complete during the reset. A
+tile offered on every source in the first cycle after the reset must be
+accepted at the first edge and runs under mode 0, the reset value. Two writes
+offered from the next cycle wait. From that cycle every ready must be low for
+at least one cycle, until the mode is applied, and the waiting writes must go
+in at the first edge after it. The write completes only once the mode is
+applied.
+
+The rows used are unaligned groups of eight on odd words, which fall in other
+banks under mode 1 than under mode 0. The writes that waited are read back
+under mode 1 and those of the first cycle under mode 0, so a tile run under the
+wrong mode returns wrong data.
+
+Counter saturation
+------------------
+
+A counter stops at 2^32-1, about 4.3e9 tiles, and no run from the ports gets
+near it. The block takes at most one tile per cycle and the runs simulate
+60,000 to 80,000 cycles per second, so even bit 22 of a counter needs 4.2e6
+tiles and 50 to 70 s, against 40 s for all runs together. The counters cannot be
+written over APB and the RTL has no scan chain, and a bench that presets them
+by name inside the block fails the sign-off. The mutant that holds bit 22 of
+``write_tiles`` at 0 therefore survives the sign-off's mutation check.
+
+``make eco-check-counters`` proves instead, by induction on the patched
+register block, that each of the four counters steps and saturates as
+specified from every start value. ``make eco-check-counters-bad`` shows that
+the proof fails on a counter that wraps.
