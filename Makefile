@@ -8,6 +8,10 @@ NETLIST ?= $(SYNTH_NETLIST)
 FUNC_SDC ?= constraints/smem_func.sdc
 PLACED_IMAGE = doc/images/placed.png
 
+# A speed grade names its folder of settings, which every stage then reads.
+GRADE ?=
+GRADE_SETTINGS = $(if $(GRADE),$(wildcard $(GRADE)/settings*.tcl))
+
 # Each stage reruns when the content of one of its inputs changes. Its inputs
 # file lists their hashes and is rewritten only when one of them differs.
 define hash_inputs
@@ -19,7 +23,7 @@ endef
 define run_stage
 	@echo "$(1): running $(2)"
 	@start=$$(date +%s); \
-	NETLIST=$(NETLIST) SDC=$(FUNC_SDC) PNR_DIR=$(PNR_DIR) $(PNR_RUN) $(2) > $(PNR_DIR)/$(1).log 2>&1 \
+	NETLIST=$(NETLIST) SDC=$(FUNC_SDC) PNR_DIR=$(PNR_DIR) $(if $(GRADE),GRADE=$(GRADE)) $(PNR_RUN) $(2) > $(PNR_DIR)/$(1).log 2>&1 \
 	    || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }; \
 	echo "$(1): done in $$(( $$(date +%s) - start )) s, log $(PNR_DIR)/$(1).log"
 endef
@@ -41,7 +45,7 @@ $(TECH_DIR)/asap7_7m.lef: $(TECH_DIR)/inputs.sha256
 tech: $(TECH_DIR)/asap7_7m.lef
 
 # FLOORPLAN, SCAN FLOPS
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/read_constraints.tcl flow/settings.tcl $(NETLIST) $(FUNC_SDC) \
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/read_constraints.tcl flow/settings.tcl $(GRADE_SETTINGS) $(NETLIST) $(FUNC_SDC) \
     constraints/clock_reference.tcl $(TECH_OUTPUTS)
 
 $(PNR_DIR)/1_floorplan.inputs: $(NETLIST) $(TECH_DIR)/asap7_7m.lef always-check
@@ -54,7 +58,7 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.inputs
 floorplan: $(PNR_DIR)/1_floorplan.odb
 
 # POWER GRID
-PDN_INPUTS = flow/pdn.tcl flow/settings.tcl $(PNR_DIR)/1_floorplan.odb $(TECH_OUTPUTS)
+PDN_INPUTS = flow/pdn.tcl flow/settings.tcl $(GRADE_SETTINGS) $(PNR_DIR)/1_floorplan.odb $(TECH_OUTPUTS)
 
 $(PNR_DIR)/2_pdn.inputs: $(PNR_DIR)/1_floorplan.odb always-check
 	$(call hash_inputs,$(PDN_INPUTS))
@@ -66,7 +70,7 @@ $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/2_pdn.inputs
 pdn: $(PNR_DIR)/2_pdn.odb
 
 # PLACEMENT, SCAN CHAINS
-PLACE_INPUTS = flow/place.tcl flow/scan.tcl flow/read_constraints.tcl flow/settings.tcl $(FUNC_SDC) \
+PLACE_INPUTS = flow/place.tcl flow/scan.tcl flow/read_constraints.tcl flow/settings.tcl $(GRADE_SETTINGS) $(FUNC_SDC) \
     constraints/clock_reference.tcl $(PNR_DIR)/2_pdn.odb $(TECH_OUTPUTS)
 
 $(PNR_DIR)/3_place.inputs: $(PNR_DIR)/2_pdn.odb always-check
@@ -150,6 +154,9 @@ include checks/checks.mk
 
 # FUNCTIONAL ECO OF RELEASE 1.2
 include eco/eco.mk
+
+# SPEED GRADE 1200 OF RELEASE 1.3
+include grade/grade.mk
 
 # PROTOCOL MODELS
 include model/model.mk

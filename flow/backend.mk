@@ -1,6 +1,6 @@
 include tools/backend.mk
 
-BACKEND_INPUTS = flow/settings.tcl flow/settings_backend.tcl flow/corners.tcl flow/read_constraints.tcl \
+BACKEND_INPUTS = flow/settings.tcl flow/settings_backend.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/read_constraints.tcl \
     $(FUNC_SDC) constraints/clock_reference.tcl /opt/signoff/sdc.tcl $(TECH_OUTPUTS)
 
 # CLOCK TREE, PORT BUFFERS, REPAIR

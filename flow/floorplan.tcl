@@ -81,6 +81,13 @@ set core_height [snap_up $core_height $row_height]
 set core_width [snap_up [expr {$aspect_ratio * ($core_height + 2 * $margin) - 2 * $margin}] $site_width]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+
+# A speed grade keeps the outline of the block it stands in for.
+if {[info exists fixed_die]} {
+    lassign $fixed_die die_width die_height
+    set core_width [expr {$die_width - 2 * $margin}]
+    set core_height [expr {$die_height - 2 * $margin}]
+}
 set core_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "die: cells %.1f um2 (%d flops at scan size) + macros %.1f um2 = %.1f um2" \
     $cell_area $flop_count $macro_area [expr {$cell_area + $macro_area}]]

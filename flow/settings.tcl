@@ -99,3 +99,9 @@ set max_routing_layer M7
 set min_clock_layer M4
 set place_density 0.60
 set layer_adjustment 0.25
+
+# SPEED GRADE
+# A grade's folder may hold settings of its own, read after the block's.
+if {[info exists ::env(GRADE)] && [file exists $::env(GRADE)/settings.tcl]} {
+    source $::env(GRADE)/settings.tcl
+}

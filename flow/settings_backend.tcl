@@ -69,3 +69,8 @@ set eco_source 6_final
 set eco_setup_margin 22              ;# ps, the sign-off has read 5 to 7 ps more
 set eco_hold_margin 8                ;# ps
 set vt_swap_slack 80                 ;# ps of setup at SS from which logic tries RVT
+
+# SPEED GRADE
+if {[info exists ::env(GRADE)] && [file exists $::env(GRADE)/settings_backend.tcl]} {
+    source $::env(GRADE)/settings_backend.tcl
+}

@@ -1,4 +1,4 @@
-include = "signoff/smem.limits.toml"
+include = ["signoff/smem.limits.toml", "signoff/smem_block.toml"]
 design = "design.json"
 patience = 6
 
@@ -30,57 +30,3 @@ sdc = ["constraints/smem_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/smem_shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/fakeram_256x128.sv"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
-
-# SEVEN-LAYER TECHNOLOGY
-# The flow derives these files from the installed platform without M8, M9 and
-# their vias, so the reduced stack is what sign-off judges.
-[platform]
-lef = ["build/tech/asap7_7m.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
-gds = ["$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds", "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds", "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds"]
-
-[[corner]]
-name = "SS"
-rcx = "build/tech/rcx_patterns.rules"
-
-[[corner]]
-name = "TT"
-rcx = "build/tech/rcx_patterns.rules"
-
-[[corner]]
-name = "FF"
-rcx = "build/tech/rcx_patterns.rules"
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["apb_penable", "apb_pwdata"]
-reason = "the APB slave starts an access in its setup phase on psel and registers every response, so penable adds nothing; only MODE and CLEAR take write data, in bits 1 and 0"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.request", "u_regs.ack"]
-reason = "levels of the four-phase register handshake, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.request_index", "u_regs.request_write", "u_regs.request_data"]
-reason = "held stable by the APB side from before the request rises until the acknowledge falls, and read by the core only while the synchronized request is high"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.core_data"]
-to = ["u_regs.read_data"]
-reason = "loaded by the core before it raises the acknowledge and held until the request falls, and captured by the APB side on the synchronized acknowledge"
