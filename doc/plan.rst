@@ -517,3 +517,134 @@ of hold at both corners, on global-route estimates. Cells of 1.1 that the
 repairs push aside while legalizing their buffers are put back, and the new
 cells are legalized around them. The touched nets are then routed again,
 globally and in detail, and the layout is extracted and timed.
+
+Speed grade 1200
+----------------
+
+Speed grade 1200 is the block of release 1.2, counters included, closed at
+833 ps (1.2 GHz) as a layout of its own on the outline, pins and abstract of
+1.1. It uses the limits of the grade (``signoff/smem_1200.limits.toml``): port
+budgets keep their share of the period, each SRAM is taken at 3.4 mW, workload
+power may reach 100.0 mW and logic cell area 13,500 um2. The clock, Vt, IR and
+grid targets and the project's margins (+20 ps setup at SS, +8 ps hold at FF,
+both modes) are those of 1.1. The grade is synthesized from the patched RTL of
+1.2 with the block's script and flow, its own constraints
+(constraints/smem_1200_func.sdc) and its own settings (grade/), and the
+outline is fixed at 238.788 x 198.990 um rather than derived.
+
+The 1.2 layout at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed and extracted layout of 1.2 was timed unchanged at SS with the
+833 ps constraints (flow/slack_classes.tcl, worst path to each endpoint). It
+misses on 1,013 endpoints, by -80.9 ps at worst and -20.8 ns in total. Hold
+is unchanged. By class of endpoint:
+
+=======================  =======  ==========  ===============================================
+Class                    Failing  Worst (ps)  Cause and planned fix
+=======================  =======  ==========  ===============================================
+Issue loop               0        +149.7      none
+Request inputs           39       -31.7       wire from the west pins to the port registers
+                                              and swizzle; synthesis and repair at 833 ps
+Tile-store inputs        35       -33.9       the same from the east pins
+Crossbars                372      -64.2       lane tag and bank data into T, head entry into
+                                              the bank registers, over 100 um each;
+                                              synthesis, sizing and SLVT at 833 ps
+SRAM setup               66       -38.5       skid flags to the replay selects of eight
+                                              banks (the stall); the same
+SRAM clock-to-output     0        n/a         no endpoint has its worst path from an SRAM
+T to O                   310      -80.9       about 100 um from T in the hub to the output
+                                              registers at the north and south edges; the same
+Quadrant outputs         0        +7.1        none
+Ready outputs            3        -19.9       crowding and owed sum to ``req_ready``; the same
+Clock-gate enables       52       -31.8       ``cpw_valid`` and ``tst_valid`` reach the
+                                              enables of 53 gates; RTL change below
+APB crossings            0        +215.1      none
+Counters of 1.2          136      -75.1       increments copied by the ECO, mapped for
+                                              937 ps; a synthesis at 833 ps
+=======================  =======  ==========  ===============================================
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+The usable cycle is 833 ps less 30 ps of setup uncertainty, with 5% derate on
+cells and wires. Port budgets count from the mean clock arrival at the
+registers, so inside the block a port path has:
+
+=================================  ========  ========  ==========================
+Ports                              Outside   Inside    After the clock's OCV
+=================================  ========  ========  ==========================
+``req_``, ``cpw_``, ``rst_n``,     373       430       about 413
+scan
+``tst_``, ``qN_``                  333       470       about 453
+APB, ``presetn``                   5,000     on ``pclk``, 10 ns
+=================================  ========  ========  ==========================
+
+The OCV term is 5% of the part of the clock path that launch and capture do
+not share, about 17 ps with 330 ps of insertion. A clock gate's enable has
+less: the gate is clocked ahead of its registers by its own delay and the
+leaf below it (100 to 190 ps in trial G1), and ``ICGx5`` asks 55 ps of setup.
+
+The clock tree keeps the block's settings: ``BUFx12f`` root, ``BUFx4f`` to
+``BUFx12f`` levels on M5, skew bound 15 ps, slew aim 70 ps at SS for 60 ps at
+TT. The insertion is expected at 300 to 430 ps at SS (trial G1: 287 ps after
+the tree, 327 ps on global routes). The SRAMs are clocked 50 ps ahead of the
+register mean, their hold at every corner.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+LVT stays the main flavour and gives the flip-flops and the clock tree.
+Repair may take SLVT for any logic cell, as in 1.1. In the final layout of
+1.2, an SLVT cell leaks 0.097 uW at SS and an LVT cell 0.018 uW, and 1,270
+SLVT cells (1.6%) leak 0.12 mW of the block's 1.96 mW. Even at the limit of
+35% (about 27,000 cells) SLVT would add about 2.2 mW. We expect 5 to 10%.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 read 83.25 mW, of which 1.96 mW leakage and 24.0 mW the SRAMs'
+assumed power. At 833 ps its switching and internal power scale by
+937/833, and the SRAMs go to 8 x 3.4 mW, which gives about 93.9 mW. SLVT adds
+up to 2.2 mW and the extra repair buffers about 1 mW, so we expect 95 to
+97 mW against the limit of 100.0. The grid is that of 1.1. Its drop of 1.71%
+scales with the current, to about 2.06% against the limit of 2.5%.
+
+RTL change
+~~~~~~~~~~
+
+Trial G1 took the patched RTL of 1.2 through the flow at 833 ps and stopped
+at global route, at -57.7 ps after repair. Timed on a fresh global route of
+its database, 118 endpoints failed, and the worst class (50 endpoints, to
+-103.4 ps) was the enables of the clock gates of the tile-store port
+registers, all fed by ``tst_valid``. The
+transfer term ``tst_take`` (``tst_valid & tst_ready``) is formed in the hub,
+where ``tst_ready`` is computed, 145 um from the pin in the southeast corner,
+and from there reaches gates spread over the south of the die. With the gate
+clocked up to 190 ps ahead of the register mean and 55 ps of gate setup, no
+placement of that term meets 453 ps. The request and copy ports have the same
+structure.
+
+The grade therefore loads each port register whenever its port is ready,
+taken or not (grade/rtl.patch, ``smem_intake``). The gate enables are then
+functions of registers, and the inputs reach only the held flags and the age
+order, a few flip-flops. A register loaded without a transfer leaves its held
+flag low, and no logic reads a port register whose flag is low, so the ports
+behave as in 1.2. The latency, the throughput and the register map are
+unchanged, so no stage is added. The cost is clock power while a port is
+ready and idle, which the workload does not see.
+
+Estimate
+~~~~~~~~
+
+=======================  ==========================================
+Item                     Estimate after routing
+=======================  ==========================================
+Logic cells              78,000 to 80,000 (1.2: 77,412)
+Cell area                12,800 to 13,200 um2
+SLVT                     5 to 10% of cells
+Power                    95 to 97 mW at SS
+IR drop                  about 2.1%
+Worst setup at SS        +20 ps after the ECO stage
+Worst hold at FF         +10 ps
+=======================  ==========================================
