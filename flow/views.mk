@@ -9,11 +9,14 @@ VIEWS_THREADS ?= 4
 VIEWS_CORNERS = SS TT FF
 VIEWS_MODES = func shift
 VIEWS_COMMITTED = views
+VIEWS_MODEL_SDC ?= constraints/smem_views.sdc
+VIEWS_SDC_func ?= constraints/smem_func.sdc
+VIEWS_SDC_shift ?= constraints/smem_shift.sdc
 
 views_database = $(VIEWS_SOURCE)/$(VIEWS_PREFIX)
 views_tech_files = $(notdir $(TECH_OUTPUTS))
 VIEWS_INPUTS = flow/views.tcl flow/views_liberty.tcl flow/views_sdc.tcl flow/settings.tcl \
-    flow/settings_backend.tcl constraints/smem_views.sdc $(foreach mode,$(VIEWS_MODES),constraints/smem_$(mode).sdc) \
+    flow/settings_backend.tcl $(VIEWS_MODEL_SDC) constraints/smem_views_common.sdc $(foreach mode,$(VIEWS_MODES),$(VIEWS_SDC_$(mode))) \
     $(wildcard constraints/*.tcl) /opt/signoff/sdc.tcl $(addprefix $(views_database),.odb .spef .gds) \
     $(addprefix $(VIEWS_TECH)/,$(views_tech_files))
 VIEWS_OUTPUTS = $(addprefix $(VIEWS_DIR)/,smem.lef smem.pins smem.v smem_supply.v README.rst smem.gds \
@@ -49,11 +52,11 @@ $(VIEWS_DIR)/smem.pins $(VIEWS_DIR)/smem.v $(VIEWS_DIR)/smem_supply.v $(VIEWS_DI
 
 # TIMING MODELS
 $(VIEWS_DIR)/smem_%.lib: $(VIEWS_DIR)/inputs.sha256
-	$(call views_session,liberty_$*,flow/views_liberty.tcl,VIEWS_CORNER=$*)
+	$(call views_session,liberty_$*,flow/views_liberty.tcl,VIEWS_CORNER=$* VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC))
 
 # CONSTRAINTS OF EACH MODE
 $(VIEWS_DIR)/smem_%.sdc: $(VIEWS_DIR)/inputs.sha256
-	$(call views_session,constraints_$*,flow/views_sdc.tcl,VIEWS_MODE=$*)
+	$(call views_session,constraints_$*,flow/views_sdc.tcl,VIEWS_MODE=$* VIEWS_MODE_SDC=$(VIEWS_SDC_$*))
 
 # COPIES
 # The three corners share one extraction, so the SPEF is copied once and linked.

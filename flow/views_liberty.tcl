@@ -15,7 +15,7 @@ read_db $source.odb
 # CONSTRAINTS AND PARASITICS
 # The model is written without the functional driving cells (see the views
 # constraints).
-read_sdc constraints/smem_views.sdc
+read_sdc $::env(VIEWS_MODEL_SDC)
 set_propagated_clock [all_clocks]
 read_spef $source.spef
 report_checks -path_delay min_max -format end -group_path_count 1

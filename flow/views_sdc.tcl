@@ -23,7 +23,7 @@ foreach corner $views_corners {
 # The constraints are read as sign-off reads them: with the tree built and
 # the scan enable under the mode's case analysis.
 set ::clock_tree_built 1
-read_sdc constraints/smem_$mode.sdc
+read_sdc $::env(VIEWS_MODE_SDC)
 set_propagated_clock [all_clocks]
 report_checks -path_delay min_max -format end -group_path_count 1
 
