@@ -39,3 +39,41 @@ grade-%: $(GRADE_SRC)/patched
 	@$(grade_make) $*
 
 .PHONY: grade-sources grade-synth
+
+# HAND-OFF VIEWS OF THE GRADE
+# The abstract and pin order must equal those of 1.1. The timing models are
+# committed in views/g1200.
+GRADE_VIEWS_DIR = $(GRADE_BUILD)/views
+grade_views_make = $(grade_make) VIEWS_SOURCE=$(GRADE_PNR_DIR) VIEWS_DIR=$(GRADE_VIEWS_DIR) \
+    VIEWS_COMMITTED=views/g1200 VIEWS_MODEL_SDC=constraints/smem_1200_views.sdc VIEWS_SDC_func=$(GRADE_SDC)
+
+grade-views: grade-eco
+	@$(grade_views_make) views
+
+grade-views-update: grade-views
+	@$(grade_views_make) views-update VIEWS_KEPT="$(foreach corner,$(VIEWS_CORNERS),smem_$(corner).lib)"
+
+# A plain make views also builds the views of 1.2 and of the grade.
+ifeq ($(MAKELEVEL),0)
+views: eco-views grade-views
+endif
+
+.PHONY: grade-views grade-views-update
+
+# OWN CHECKS ON THE GRADE'S LAYOUT
+grade_checks_make = $(grade_make) CHECKS_DIR=$(GRADE_BUILD)/checks FEEDS_CONFIG=signoff/$(GRADE_NAME).toml
+
+grade-check-own: grade-eco
+	@status=0; \
+	$(grade_checks_make) check-own || status=1; \
+	$(MAKE) --no-print-directory eco-check-counters ECO_COUNTERS_DIR=$(GRADE_BUILD)/checks/counters \
+	    ECO_COUNTERS_RTL=$(GRADE_SRC)/rtl/smem_regs.sv || status=1; \
+	exit $$status
+
+grade-check-own-bad: grade-eco
+	@$(grade_checks_make) check-own-bad
+
+.PHONY: grade-check-own grade-check-own-bad
+
+# LOCK-STEP AGAINST 1.2
+-include grade/lockstep.mk
