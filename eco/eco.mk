@@ -83,6 +83,16 @@ $(ECO_PNR_DIR)/8_eco1.gds: $(ECO_PNR_DIR)/8_eco1.inputs
 
 eco1: $(ECO_PNR_DIR)/8_eco1.gds
 
+# The final DEF of the ECO must be that of the 1.2 release run.
+ECO_FINAL_SHA256 = e6d2bb9b70b3325803da814f524a295660e40ac1ba3d0c79b5dd8f83e4cc20db
+
+eco-final: $(ECO_PNR_DIR)/8_eco1.gds
+	@echo "$(ECO_FINAL_SHA256)  $(ECO_PNR_DIR)/8_eco1.def" | sha256sum --check --quiet \
+	    || { echo "eco-final: $(ECO_PNR_DIR)/8_eco1.def is not the final DEF of release 1.2"; exit 1; }
+	@echo "eco-final: $(ECO_PNR_DIR)/8_eco1.def is the final DEF of release 1.2"
+
+.PHONY: eco1 eco-final
+
 # HAND-OFF VIEWS OF 1.2
 # The abstract and pin order must equal those of 1.1. The timing models are
 # committed in views/eco1.
@@ -160,3 +170,12 @@ eco-check-counters-bad: $(ECO_SRC)/patched
 
 .PHONY: eco-start eco-patch eco1 eco-picture eco-equivalence eco-views eco-views-update eco-check-own eco-check-own-bad eco-check-counters \
     eco-check-counters-bad
+
+# DRC WINDOWS
+# The sign-off runs its deck on a sample of windows. This lists the windows
+# that hold cells added by the ECO.
+eco-drc-windows:
+	python3 eco/drc_windows.py --drc $(BUILD)/signoff/smem_eco1/drc --start $(PNR_DIR)/7_eco.def \
+	    --final $(ECO_PNR_DIR)/8_eco1.def
+
+.PHONY: eco-drc-windows
