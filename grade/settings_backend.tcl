@@ -1,0 +1,8 @@
+# PORT BUFFERS
+# At 833 ps the worst paths of trial G2 are port paths, and a buffer of every
+# port lies on each of them.
+set port_buffer BUFx2_ASAP7_75t_SL
+
+# ECO
+# Trial G2's ECO aimed at 22 ps and ended at 19.1 ps after routing.
+set eco_setup_margin 30
