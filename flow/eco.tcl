@@ -68,6 +68,12 @@ repair_timing -hold -hold_margin $eco_hold_margin
 set setup_margin_ps $eco_setup_margin
 source flow/vt_recovery.tcl
 
+# A swap to a slower flavour weakens a driver, so a grade may repair slew and
+# load once more after them.
+if {[info exists eco_recovery_repair]} {
+    repair_design {*}$eco_recovery_repair
+}
+
 # Cells that the repairs left alone are locked, so that legalizing moves only
 # new and resized ones.
 set unchanged {}

@@ -29,13 +29,13 @@ grade-sources: $(GRADE_SRC)/patched
 # SYNTHESIS AND LAYOUT
 # The block's synthesis script and flow, with the grade's constraints and
 # settings.
-grade_make = $(MAKE) --no-print-directory GRADE=$(GRADE_FOLDER) SYNTH_DIR=$(GRADE_SYNTH_DIR) \
+grade_make = $(MAKE) --no-print-directory GRADE=$(GRADE_FOLDER) SYNTH_DIR=$(GRADE_SYNTH_DIR) CTS_ARGS="$(GRADE_CTS_ARGS)" \
     RTL_FILES="$(GRADE_RTL_FILES)" SYNTH_SDC=$(GRADE_SDC) FUNC_SDC=$(GRADE_SDC) PNR_DIR=$(GRADE_PNR_DIR)
 
 grade-synth: $(GRADE_SRC)/patched
 	@$(grade_make) synth
 
-grade-%: $(GRADE_SRC)/patched
+grade-%: $(GRADE_SRC)/patched $(TECH_DIR)/asap7_7m.lef
 	@$(grade_make) $*
 
 .PHONY: grade-sources grade-synth

@@ -6,3 +6,7 @@ set port_buffer BUFx2_ASAP7_75t_SL
 # ECO
 # Trial G2's ECO aimed at 22 ps and ended at 19.1 ps after routing.
 set eco_setup_margin 30
+
+# Trial G3 ended with eight loads of one net 1% over the slew limit at SS,
+# after its driver had moved from SLVT to RVT.
+set eco_recovery_repair {-slew_margin 10}
