@@ -4,7 +4,7 @@
 # corner, where release 1.0 read 0.64 times its SS aim. Both are in ps.
 export CTS_ARGS ?= -max_skew 15 -max_slew 70
 # Speed grade 1200 read 80 ps at SS and 61.5 ps at TT on its gated leaves
-# with the aim of 70 (run G4), so its aim is lower.
+# with the aim of 70 (run H4), so its aim is lower.
 GRADE_CTS_ARGS ?= -max_skew 15 -max_slew 62
 # FUNCTIONAL ECO
 # The ECO stage sources this hook before its repairs.
