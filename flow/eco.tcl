@@ -69,9 +69,12 @@ set setup_margin_ps $eco_setup_margin
 source flow/vt_recovery.tcl
 
 # A swap to a slower flavour weakens a driver, so a grade may repair slew and
-# load once more after them.
+# load once more after them, without the slow hold cells, and then setup.
 if {[info exists eco_recovery_repair]} {
+    set_dont_use $hold_buffer_pattern
     repair_design {*}$eco_recovery_repair
+    repair_timing -setup -setup_margin $eco_setup_margin
+    unset_dont_use $hold_buffer_pattern
 }
 
 # Cells that the repairs left alone are locked, so that legalizing moves only
