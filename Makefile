@@ -162,21 +162,33 @@ include grade/grade.mk
 include model/model.mk
 
 # SIGN-OFF
-# Rebuilds every stage that is out of date, release 1.1 and its ECO of 1.2,
-# then runs the whole sign-off of both layouts side by side and the project's
-# own checks on each. Every part runs even when another fails. The runs' time
-# and peak memory go to build/signoff.time and build/eco1/signoff.time.
-SIGNOFF_JOBS ?= 6
+# Rebuilds every stage that is out of date: release 1.1, its ECO of 1.2 and
+# speed grade 1200. The three sign-offs then run side by side, and the
+# project's own checks on each layout after them. Every part runs even when
+# another fails. The runs' time and peak memory go to build/signoff.time,
+# build/eco1/signoff.time and build/g1200/signoff.time. At 1.2 a sign-off
+# took up to 14 GB, so three fit the machine's 47 GB.
+SIGNOFF_JOBS ?= 5
 SIGNOFF_ARGS ?=
-signoff: $(PNR_DIR)/7_eco.gds views eco-views eco-sources
-	@( /usr/bin/time -v -o $(ECO_DIR)/signoff.time signoff run signoff/smem_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	    > $(ECO_DIR)/signoff.log 2>&1; echo $$? > $(ECO_DIR)/signoff.status ) & \
-	/usr/bin/time -v -o $(BUILD)/signoff.time signoff run signoff/smem.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
+
+# $(1) configuration, $(2) folder for its log, status and time
+signoff_background = ( /usr/bin/time -v -o $(2)/signoff.time signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) \
+    $(SIGNOFF_ARGS) > $(2)/signoff.log 2>&1; echo $$? > $(2)/signoff.status ) &
+
+signoff: $(PNR_DIR)/7_eco.gds views eco-views eco-sources grade-views grade-sources
+	@status=0; \
+	$(MAKE) --no-print-directory eco-final || status=1; \
+	$(call signoff_background,smem_eco1,$(ECO_DIR)) \
+	$(call signoff_background,smem_1200,$(GRADE_BUILD)) \
+	/usr/bin/time -v -o $(BUILD)/signoff.time signoff run signoff/smem.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	wait; \
-	cat $(ECO_DIR)/signoff.log; \
-	[ "$$(cat $(ECO_DIR)/signoff.status)" = 0 ] || status=1; \
+	for folder in $(ECO_DIR) $(GRADE_BUILD); do \
+	    cat $$folder/signoff.log; \
+	    [ "$$(cat $$folder/signoff.status)" = 0 ] || status=1; \
+	done; \
 	$(MAKE) check-own || status=1; \
 	$(MAKE) eco-check-own || status=1; \
+	$(MAKE) grade-check-own || status=1; \
 	exit $$status
 
 .PHONY: signoff
