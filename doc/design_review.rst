@@ -147,3 +147,75 @@ Notes from the review of the ECO that were not faults:
   counters is no longer the conflict rate of the same tiles.
 - Chain 12 grows to 1,300 flip-flops, so a shift of every chain takes about 5%
   longer.
+
+Speed grade 1200
+----------------
+
+Rows S1 to S5 of this section come from the review of the grade's limits and
+work order, read with concrete cases before they were locked (the earlier S1
+above is the read starvation row). Rows P1 to P13 come from a fresh reviewer
+given the requirements, the grade's limits and the plan's section on the grade
+alone, after trial H1. The reviewer took the port registers for a queue (P6)
+and assumed some delays, which the rows say. Runs H1 to H5 and their figures
+are in runs/grade_1200.rst.
+
+========  ========  ==============================================  ==============================================  ==============================================
+Case      Severity  Failing case                                    Fix                                             Covered by
+========  ========  ==============================================  ==============================================  ==============================================
+S1        medium    A 1.2 reset case that fails would have blocked  A failing case goes on the pending list of      ``core_reset`` on 1.2 and on the grade (both
+                    every sign-off with no rule for it.             ``smem_eco1`` and is fixed in the grade's RTL   pass, so no row is pending)
+                                                                    patch.
+S2        medium    The first draft had no bound on cell area,      The goal of 13,500 um2.                         Sign-off ``goals`` of ``smem_1200``, and the
+                    while the speed push adds sizing and buffers                                                    global-route congestion of each trial
+                    in a hub already at 141% global-route demand.
+S3        low       ``presetn`` matched the core default and        A ``presetn`` entry at 5 ns.                    Sign-off ``sdc`` of ``smem_1200``
+                    could have been timed at 373 ps.
+S4        low       The instance ceiling of 100,000 lets synthesis  Kept: the ceiling is twice the planned size,    The synthesis record of the grade (50,090
+                    reach 150,000.                                  and the count after synthesis is the figure     cells)
+                                                                    held near 50,000.
+S5        low       A scan-chain preload cannot reach the counters  A deposit by RTL name was asked for. The        Not covered: the saturation mutant survives
+                    in the RTL, where the mutants run.              sign-off's ``design`` check fails a bench that  in ``smem_eco1`` and ``smem_1200``, and
+                                                                    reaches inside the block (``bench/inside``),    ``make eco-check-counters`` proves saturation
+                                                                    and allows twelve runs, so no deposit was       on the RTL
+                                                                    added.
+P1        high      An idle port that is ready clocks its port      Measured on the layout rather than estimated.   Sign-off ``power`` of each trial, see
+                    registers every cycle with the RTL change,                                                      runs/grade_1200.rst
+                    which may add 2.6 to 5.3 mW and take the
+                    total to 100.4 mW.
+P2        high      The estimate of +20 ps after the ECO had no     Trials H2 to H5 went through routing and        Runs H2 to H5, the class tables in
+                    basis, H1's repair and a fresh global route     extraction, with the class table of             runs/grade_1200.rst, sign-off ``slack``
+                    differed by 46 ps, and the crossbar and T to O  flow/slack_classes.tcl after each.
+                    classes are wire-bound.
+P3        high      Quadrant outputs at +7.1 ps are under the       The budgets count from the register nearest     The class table of the final layout, sign-off
+                    margin, and suggest that outputs are timed      the mean arrival (constraints, PORT BUDGETS),   ``slack``
+                    from the ideal edge.                            so insertion cancels. The +7.1 ps path runs
+                                                                    from the reset register, not from O.
+P4        medium    Hold at FF with a deeper tree was not           The ECO holds 8 ps at both corners, and the     Sign-off hold at FF in both modes,
+                    budgeted: the SRAM lead shrinks at FF, scan     SRAMs stay 50 ps ahead at SS.                   ``check-clock`` (SRAM lead)
+                    links across gates and inputs at 0 ps need
+                    padding.
+P5        medium    The new enables (``*_ready``) had no budget.    Registers only feed ``*_ready``. The enables    Class ``clock_gate_enable`` in the tables of
+                                                                    are timed as any gate enable.                   runs/grade_1200.rst
+P6        medium    If the port registers were a queue, loading on  Not a fault: each port register holds one       Read of ``smem_intake``, ``make
+                    ready would overwrite held entries, and flags   tile, the held flags and the age order are on   grade-lockstep``
+                    or age order under a gate would miss the        the free clock and change on the transfer.
+                    reset.
+P7        medium    "Nothing reads a port register whose flag is    A lock-step bench runs the grade beside 1.2     ``make grade-lockstep`` (8 seeds pass),
+                    low" was not shown, and idle data or X now      with random or unknown idle data and compares   ``make grade-lockstep-bad``
+                    enters the registers.                           every output before each edge. Unqualified
+                                                                    readers exist (the queue's payload and tags,
+                                                                    SRAM write data on reads), and none reaches an
+                                                                    output.
+P8        medium    The budget table leaves out the margin, the     Kept as a table of the constraints' budgets.    Sign-off ``slack``
+                    skew offset and the data derate.                The margins are goals of the configuration.
+P9        low       The issue loop holds with 130 ps to spare.      None needed.                                    Class ``issue_loop``
+P10       low       The class table has no rows for ``rst_n``,      ``rst_n`` and the scan inputs fall in the       Class tables of runs/grade_1200.rst
+                    scan enable and ``qN_ready``.                   request class, ``qN_ready`` has its own.
+                                                                    Functional mode holds ``scan_en`` at 0.
+P11       low       The base of the 1.71% drop is not stated.       It is the sign-off's figure for release 1.2     Sign-off ``ir`` of the grade
+                                                                    at 83.25 mW.
+P12       low       The power base is 93.60 mW, not 93.9, and the   Measured on the layout.                         Sign-off ``power`` of the grade
+                    term for repair buffers has no basis.
+P13       low       No routing figure was given for the trial.      The record gives overflow, gcell edges over     runs/grade_1200.rst, ``check-grid``
+                                                                    the adjusted capacity and track shares.
+========  ========  ==============================================  ==============================================  ==============================================

@@ -45,6 +45,39 @@ on the 1.1 layout. For the top:
 - Software that runs on both releases can tell them apart by a read of 0x010,
   which fails with ``apb_pslverr`` in 1.1.
 
+Speed grade 1200
+----------------
+
+Speed grade 1200 is the function of release 1.2 closed at 833 ps (1.2 GHz)
+as a layout of its own, for the same slot. For the top:
+
+- The abstract and the pin order equal those of 1.1 and 1.2 byte for byte,
+  and the outline, keep-out and grid are the same. The SRAMs, the cells and
+  the clock tree are placed anew, so the GDS is the grade's own.
+- ``make grade-views`` builds its views into ``build/g1200/views``. The timing
+  models are committed in ``views/g1200``, and the constraints of the
+  functional mode are ``constraints/smem_1200_func.sdc``: ``clk`` at 833 ps,
+  373 ps budgets on ``req_``, ``cpw_``, ``rst_n`` and the scan ports, 333 ps
+  on ``tst_`` and the quadrant ports, 5 ns on the APB and ``presetn``. Scan
+  shift is unchanged at 10 ns.
+- The top must balance its registers at the grade's ports to the grade's
+  clock latency, midway between early and late arrival on the final layout
+  (run H6, ``make grade-check-own``):
+
+  ======  =====================  ====================  ====================
+  Corner  Mean at the registers  Registers             SRAM clock pins
+  ======  =====================  ====================  ====================
+  SS      379.9 ps               364.1 to 402.1 ps     64.0 ps ahead
+  TT      283.2 ps               271.0 to 299.7 ps     46.4 ps ahead
+  FF      228.2 ps               216.9 to 244.0 ps     36.6 ps ahead
+  ======  =====================  ====================  ====================
+
+  That is 55 ps later than 1.1 at SS and 29 ps later at FF.
+- Read latency stays 7 cycles of ``clk`` at the ports, 5.8 ns at 833 ps.
+- The scan chains are 16 of 1,240 flip-flops on ``clk`` and one of 44 on
+  ``pclk``, so ``scan_out[16]`` returns the shifted data true, as in 1.2. The
+  order is in ``build/g1200/pnr/scan_chains.txt``.
+
 Outline and pins
 ----------------
 

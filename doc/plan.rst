@@ -583,11 +583,11 @@ APB, ``presetn``                   5,000     on ``pclk``, 10 ns
 The OCV term is 5% of the part of the clock path that launch and capture do
 not share, about 17 ps with 330 ps of insertion. A clock gate's enable has
 less: the gate is clocked ahead of its registers by its own delay and the
-leaf below it (100 to 190 ps in trial G1), and ``ICGx5`` asks 55 ps of setup.
+leaf below it (100 to 190 ps in trial H1), and ``ICGx5`` asks 55 ps of setup.
 
 The clock tree keeps the block's settings: ``BUFx12f`` root, ``BUFx4f`` to
 ``BUFx12f`` levels on M5, skew bound 15 ps, slew aim 70 ps at SS for 60 ps at
-TT. The insertion is expected at 300 to 430 ps at SS (trial G1: 287 ps after
+TT. The insertion is expected at 300 to 430 ps at SS (trial H1: 287 ps after
 the tree, 327 ps on global routes). The SRAMs are clocked 50 ps ahead of the
 register mean, their hold at every corner.
 
@@ -613,7 +613,7 @@ scales with the current, to about 2.06% against the limit of 2.5%.
 RTL change
 ~~~~~~~~~~
 
-Trial G1 took the patched RTL of 1.2 through the flow at 833 ps and stopped
+Trial H1 took the patched RTL of 1.2 through the flow at 833 ps and stopped
 at global route, at -57.7 ps after repair. Timed on a fresh global route of
 its database, 118 endpoints failed, and the worst class (50 endpoints, to
 -103.4 ps) was the enables of the clock gates of the tile-store port
