@@ -14,8 +14,8 @@ Clocks and resets
 ===========  =====  ========================================================
 Port         Dir    Description
 ===========  =====  ========================================================
-``clk``      in     Core clock, 937 ps. Every port except ``apb_*`` is timed
-                    on its rising edge.
+``clk``      in     Core clock, 937 ps (833 ps in speed grade 1200). Every
+                    port except ``apb_*`` is timed on its rising edge.
 ``rst_n``    in     Core reset, active low, synchronous to ``clk``.
 ``pclk``     in     APB clock, 10 ns, asynchronous to ``clk``.
 ``presetn``  in     APB reset, active low, synchronous to ``pclk``.

@@ -89,3 +89,38 @@ by name inside the block fails the sign-off. The mutant that holds bit 22 of
 register block, that each of the four counters steps and saturates as
 specified from every start value. ``make eco-check-counters-bad`` shows that
 the proof fails on a counter that wraps.
+
+Speed grade 1200 against 1.2
+----------------------------
+
+The RTL of speed grade 1200 loads each port register whenever its port is
+ready, where 1.2 loads it only on a transfer (plan, RTL change). The grade's
+bench is that of 1.2 and passes unchanged. ``make grade-lockstep`` runs the
+grade's RTL beside the RTL of 1.2 under one random stimulus and compares
+every output before each edge of both clocks, valid or not. ``pclk`` is kept
+off the ``clk`` grid, so the synchronizers of the two copies see the same
+crossings. The stimulus covers:
+
+- the power-up reset order, then every row written once;
+- random transfers, with random or unknown data whenever valid is low, on
+  the request, copy and tile-store ports, the APB bus and the scan inputs;
+- random back-pressure on every return port, phases that fill the queue
+  against stopped ports and phases that drain it;
+- ``MODE`` writes, counter reads, ``CLEAR`` writes and unmapped addresses in
+  traffic;
+- core resets and APB resets alone in traffic, the APB one abandoning an
+  access in flight.
+
+Eight seeds of 12,500 to 14,800 cycles pass. A seed spends about 1,400 to
+1,900 cycles on each port with the port ready and no transfer, the cycles in
+which the grade loads without a transfer, and about 2,000 with an unknown
+port register behind a low flag. ``make grade-lockstep-bad`` opens every port
+gate (tests/cases/lockstep_bad.sed) and must fail, and does, on ``req_ready``
+at cycle 285.
+
+Port registers are read without their flag in three places: the queue takes
+``cpw_payload`` whenever the tile-store port is not the oldest, and the
+request's quadrant and transpose flags on every push. In the grade these
+carry idle or unknown data into the queue and, on reads, to the SRAMs' write
+data pins with the write enable low. None of it reaches an output. A check
+that compares the SRAM pins of the two releases would see them differ.

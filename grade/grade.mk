@@ -77,3 +77,15 @@ grade-check-own-bad: grade-eco
 
 # LOCK-STEP AGAINST 1.2
 -include grade/lockstep.mk
+
+# PICTURE OF THE ROUTED GRADE
+GRADE_IMAGE = doc/images/g1200_routed.png
+
+grade-picture: grade-eco
+	@mkdir -p $(dir $(GRADE_IMAGE))
+	QT_QPA_PLATFORM=offscreen DEF=$(GRADE_PNR_DIR)/7_eco.def IMAGE=$(GRADE_IMAGE) \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(GRADE_BUILD)/picture.log 2>&1 \
+	    || { tail -20 $(GRADE_BUILD)/picture.log; exit 1; }
+	convert $(GRADE_IMAGE) -resize 480x -colors 32 $(basename $(GRADE_IMAGE))_small.png
+
+.PHONY: grade-picture

@@ -188,6 +188,22 @@ DEF (``e6d2bb9b...cc20db``) byte for byte, and the two sign-offs, side by side
 area), and ``make check-own`` and ``make eco-check-own`` passed on the two layouts, the
 counters' proof included. The whole make took 1 h 41 min.
 
+Bench cases added after the release
+-----------------------------------
+
+Review rows E4 and E9 were run after the release, as sections of the
+existing ``core_reset`` run, since the sign-off allows twelve runs and 1.1
+has twelve (doc/verification.rst). A counter read or a clear taken by the
+core 0 to 30 edges before ``rst_n`` is first seen low gives either the count
+from before the reset or 0, and both outcomes occur for every counter. A
+``MODE`` write made during a core reset waits, the tiles offered in the first
+cycle after the reset are accepted under the old mode, and the write then
+holds every ready low while it applies. The 1.2 RTL passes both, so nothing
+is pending on ``smem_eco1``. The bench, coverage and mutants checks of
+``smem_eco1`` passed again with the new cases (16 of 16 bench items, 100% of
+lines and branches, 28 of 30 and 18 of 20 mutants). The layout of 1.2 is
+unchanged.
+
 Left open
 ---------
 
@@ -197,10 +213,14 @@ Left open
 - Saturation at 2^32-1 is out of reach of the bench. ``make
   eco-check-counters`` proves the saturating step of all four counters on the
   patched RTL from every start value, and the equivalence checks carry it to
-  the netlist, but the sign-off's mutants of the saturation terms survive.
-- A counter read in flight when ``rst_n`` falls, and a ``MODE`` write waiting
-  through a core reset, are stated in the interface document but not run by
-  the bench (review rows E4 and E9).
+  the netlist, but the sign-off's mutant of the saturation terms (bit 22 of
+  ``write_tiles`` stuck at 0) survives. A start value deposited into the
+  counter registers by their RTL names was tried on a copy of the bench, and
+  the sign-off's ``design`` check failed it (``bench/inside``: the bench may
+  not reach inside the block), as it fails a thirteenth run. From the ports,
+  bit 22 takes about 4.2 million write tiles at one a cycle, 50 s or more of
+  simulation against the 40 s that all runs share. So the bench of
+  1.2 has no saturation case, and the survivor stays.
 - ``make eco-equivalence`` ended without a verdict (exit 2, "no relation
   between the registers was found", 17,863 registers without a partner).
   ``make equivalence`` on the final netlist of 1.1 ends the same way, so the
@@ -212,9 +232,21 @@ Left open
   1,236) and ``chain_wiring``, which fails on the final layout of 1.1 as well,
   because hold buffers sit on scan links. The scan shift simulation passes
   through every chain of both layouts.
-- The sign-off's DRC ran on 96 of the die's 480 windows, as for 1.1. Whether
-  they include the patch's area was not read. The router's own checker found
-  no violation after the ECO's route.
+- The sign-off's DRC ran on 96 of the die's 480 windows of 11.2 um, as for
+  1.1. ``make eco-drc-windows`` read the windows of the release run against
+  the cells that the ECO added (fill left out). Six windows hold added cells,
+  and window 0, which the sign-off placed over the patch, holds 490 of them::
+
+      drc windows: 96 windows checked; 705 cells added, from (34.7, 145.0) to (236.9, 180.1) um
+      drc windows: window 0 (208.3, 168.5) to (219.5, 179.7) um holds 490 added cells
+      drc windows: window 67 (208.3, 178.5) to (219.5, 189.6) um holds 67 added cells
+      drc windows: window 88 (208.3, 158.6) to (219.5, 169.8) um holds 96 added cells
+      drc windows: 522 of 705 added cells lie in a checked window
+
+  The patch's area is therefore among the checked windows. The other 183
+  added cells, repair and hold buffers spread west along the rows, lie outside
+  them, and only the router's checker, which found no violation after the
+  ECO's route, saw them.
 - The plan's section on the ECO, with its estimate, was written after runs E1
   to E6, from the derived patch and their counts, and not before the first run.
 - Whatever release 1.1 left open stays open (runs/release_1_1.rst).
