@@ -163,26 +163,28 @@ include model/model.mk
 
 # SIGN-OFF
 # Rebuilds every stage that is out of date: release 1.1, its ECO of 1.2 and
-# speed grade 1200. The three sign-offs then run side by side, and the
-# project's own checks on each layout after them. Every part runs even when
-# another fails. The runs' time and peak memory go to build/signoff.time,
-# build/eco1/signoff.time and build/g1200/signoff.time. At 1.2 a sign-off
-# took up to 14 GB, so three fit the machine's 47 GB.
+# speed grade 1200. The sign-offs of 1.1 and of the grade then run side by
+# side, and that of 1.2 after them, followed by the project's own checks on
+# each layout. Every part runs even when another fails. The runs' time and
+# peak memory go to build/signoff.time, build/eco1/signoff.time and
+# build/g1200/signoff.time. A sign-off at five jobs took up to 18 GB, and
+# three side by side ran the machine's 47 GB out of memory (run R13).
 SIGNOFF_JOBS ?= 5
+SIGNOFF_LAST_JOBS ?= 10
 SIGNOFF_ARGS ?=
 
-# $(1) configuration, $(2) folder for its log, status and time
-signoff_background = ( /usr/bin/time -v -o $(2)/signoff.time signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) \
-    $(SIGNOFF_ARGS) > $(2)/signoff.log 2>&1; echo $$? > $(2)/signoff.status ) &
+# $(1) configuration, $(2) folder for its log, status and time, $(3) jobs
+signoff_run = /usr/bin/time -v -o $(2)/signoff.time signoff run signoff/$(1).toml -j $(3) $(SIGNOFF_ARGS) \
+    > $(2)/signoff.log 2>&1; echo $$? > $(2)/signoff.status
 
 signoff: $(PNR_DIR)/7_eco.gds views eco-views eco-sources grade-views grade-sources
 	@status=0; \
 	$(MAKE) --no-print-directory eco-final || status=1; \
-	$(call signoff_background,smem_eco1,$(ECO_DIR)) \
-	$(call signoff_background,smem_1200,$(GRADE_BUILD)) \
-	/usr/bin/time -v -o $(BUILD)/signoff.time signoff run signoff/smem.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	( $(call signoff_run,smem,$(BUILD),$(SIGNOFF_JOBS)) ) & \
+	( $(call signoff_run,smem_1200,$(GRADE_BUILD),$(SIGNOFF_JOBS)) ) & \
 	wait; \
-	for folder in $(ECO_DIR) $(GRADE_BUILD); do \
+	$(call signoff_run,smem_eco1,$(ECO_DIR),$(SIGNOFF_LAST_JOBS)); \
+	for folder in $(BUILD) $(GRADE_BUILD) $(ECO_DIR); do \
 	    cat $$folder/signoff.log; \
 	    [ "$$(cat $$folder/signoff.status)" = 0 ] || status=1; \
 	done; \
