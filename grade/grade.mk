@@ -45,7 +45,8 @@ grade-%: $(GRADE_SRC)/patched $(TECH_DIR)/asap7_7m.lef
 # committed in views/g1200.
 GRADE_VIEWS_DIR = $(GRADE_BUILD)/views
 grade_views_make = $(grade_make) VIEWS_SOURCE=$(GRADE_PNR_DIR) VIEWS_DIR=$(GRADE_VIEWS_DIR) \
-    VIEWS_COMMITTED=views/g1200 VIEWS_MODEL_SDC=constraints/smem_1200_views.sdc VIEWS_SDC_func=$(GRADE_SDC)
+    VIEWS_COMMITTED=views/g1200 VIEWS_MODEL_SDC=constraints/smem_1200_views.sdc VIEWS_SDC_func=$(GRADE_SDC) \
+    VIEWS_SDC_shift=constraints/smem_1200_shift.sdc
 
 grade-views: grade-eco
 	@$(grade_views_make) views

@@ -41,12 +41,12 @@ figure = "hold_slack_shift_FF_ns"
 min = 0.008
 
 # MODES
-# Scan shifts at 10 ns in every grade, so the shift constraints of the block
-# serve unchanged.
+# Scan shifts at 10 ns as in the block, and the crossings keep the grade's
+# bound of one core period in both modes.
 [[mode]]
 name = "func"
 sdc = ["constraints/smem_1200_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/smem_shift.sdc"]
+sdc = ["constraints/smem_1200_shift.sdc"]
