@@ -178,8 +178,8 @@ S5        low       A scan-chain preload cannot reach the counters  A deposit by
                                                                     reaches inside the block (``bench/inside``),    ``make eco-check-counters`` proves saturation
                                                                     and allows twelve runs, so no deposit was       on the RTL
                                                                     added.
-P1        high      An idle port that is ready clocks its port      Measured on the layout rather than estimated.   Sign-off ``power`` of each trial, see
-                    registers every cycle with the RTL change,                                                      runs/grade_1200.rst
+P1        high      An idle port that is ready clocks its port      Measured on the layout rather than estimated.   Sign-off ``power``: 94.5 mW in H2 and
+                    registers every cycle with the RTL change,                                                      95.3 mW in H6, against 100.0
                     which may add 2.6 to 5.3 mW and take the
                     total to 100.4 mW.
 P2        high      The estimate of +20 ps after the ECO had no     Trials H2 to H5 went through routing and        Runs H2 to H5, the class tables in

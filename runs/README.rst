@@ -33,6 +33,12 @@ E7     (4)       5           ECO, GDS      +7.9    0        +13.1  0         0  
 E8     e4901f9   5           ECO, GDS      +23.1   0        +13.1  0         0      77,412  n/a                         release_1_2.rst
 R12    a3f153d   5           sign-off      +26.1   0        +12.4  0         0      77,412  12,547 cells                release_1_2.rst
 1.2    3a8be5e   5           release       +26.1   0        +12.4  0         0      77,412  12,547 cells                release_1_2.rst
+H1     (5)       5           global route  -57.7   -403     +12.1  0         n/a    n/a     n/a                         grade_1200.rst
+H2     add8719   5           ECO, GDS      +19.1   0        +13.0  0         0      n/a     n/a                         grade_1200.rst
+H3     7554ab3   5           ECO, GDS      +27.9   0        +12.8  0         0      n/a     n/a                         grade_1200.rst
+H4     (5)       5           ECO, GDS      +24.3   0        +12.7  0         0      75,586  n/a                         grade_1200.rst
+H5     c888ba3   5           ECO, GDS      +5.9    0        +12.0  0         0      n/a     n/a                         grade_1200.rst
+H6     75fd0d0   5           ECO, GDS      +28.6   0        +12.0  0         0      75,196  n/a                         grade_1200.rst
 =====  ========  ==========  ============  ======  =======  =====  ========  =====  ======  ==========================  ==============================
 
 Runs F1 and F3 give the sign-off's worst setup (func, SS) and hold (FF), and
@@ -76,3 +82,11 @@ layouts from a clean clone of a3f153d with ``--record``, with the layout of
 E8, and ends with SIGNOFF PASS for ``smem`` and ``smem_eco1``; its row gives
 the ECO layout's sign-off figures. Release 1.2 is the same two layouts judged under the
 release bars from a clean clone of 3a8be5e, also SIGNOFF PASS for both.
+
+(5) Runs of speed grade 1200 at 833 ps (runs/grade_1200.rst), each the whole
+flow of the grade in a build folder of its own, with the settings changed
+between them as the record says. H1 ran before the grade's RTL patch, and H4
+before its change of the ECO's slew repair was committed. H1 gives the flow's
+setup and hold after repair on global routes, the others the flow's own
+figures after the ECO (setup at SS, hold at FF). Cells count the logic cells
+of the final DEF by ``check-vt``.

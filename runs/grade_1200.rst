@@ -101,3 +101,33 @@ followed::
 
 H6 keeps the hold cells out of that slew repair and repairs setup after it.
 The ECO then ended at +28.6 ps at SS and +12.0 ps of hold at FF.
+
+Endpoints by class, before and after
+------------------------------------
+
+Before is the layout of 1.2 timed at 833 ps (plan, The 1.2 layout at 833 ps),
+after the final layout of H6, both extracted and timed at SS by
+``flow/slack_classes.tcl``:
+
+=======================  ===================  ===================
+Class                    1.2 at 833 ps        H6
+=======================  ===================  ===================
+Issue loop               0, +149.7            0, +202.1
+Request inputs           39, -31.7            0, +31.8
+Tile-store inputs        35, -33.9            0, +32.3
+Crossbars                372, -64.2           0, +43.8
+SRAM setup               66, -38.5            0, +33.9
+SRAM clock-to-output     0                    0, +327.3
+T to O                   310, -80.9           0, +28.6
+Quadrant outputs         0, +7.1              0, +49.0
+Quadrant ready inputs    0, +134.7            0, +131.4
+Ready outputs            3, -19.9             0, +19.7
+Clock-gate enables       52, -31.8            0, +38.2
+APB crossings            0, +215.1            0, +163.6
+Other registers          136, -75.1           0, +33.5
+=======================  ===================  ===================
+
+Each cell gives the failing endpoints and the worst slack in ps. The script
+takes the port reference from one corner, so its ready output reads +19.7 ps
+where the sign-off of H6 reads +27.7 ps as the worst setup of the functional
+mode at SS. The sign-off's figure is the one held to the margin.

@@ -5,9 +5,11 @@ eight banks of one 256x128 SRAM each, with a tile read port, the async copy
 engine's writes and the matrix units' tile stores coming in, and read tiles
 going back to four matrix-unit quadrants as 32-bit lane fragments, plain or
 transposed. It is built flat, at about 50,000 instances after synthesis, on
-ASAP7 with M8 and M9 removed, for a 937 ps (1.067 GHz) core clock.
+ASAP7 with M8 and M9 removed, for a 937 ps (1.067 GHz) core clock. Speed
+grade 1200 is the same function closed at 833 ps (1.2 GHz) as a layout of its
+own, for the same slot.
 
-![Routed design](doc/images/routed_small.png)
+![Routed design of 1.1](doc/images/routed_small.png) ![Routed design of speed grade 1200](doc/images/g1200_routed_small.png)
 
 The picture is the routed design of run G3, the layout of release 1.1,
 drawn by `make picture-routed` (full size in `doc/images/routed.png`, the
@@ -16,12 +18,18 @@ at mid-height, the hub between the second and third pair, and the keep-out at
 the northeast corner. The grid's M7 straps are the vertical stripes. The
 corner of the die that the ECO of release 1.2 patched, beside the keep-out,
 is drawn from run E8 by `make eco-picture` in
-`doc/images/eco1_patch_small.png`.
+`doc/images/eco1_patch_small.png`. The right-hand picture is the routed
+design of speed grade 1200, run H6, drawn by `make grade-picture` (full size
+in `doc/images/g1200_routed.png`): the same floorplan, with cells, tree and
+routes of its own.
 
 ## Status
 
 **Release 1.2 is signed off**, on top of release 1.1, which stays signed off
-and is rebuilt byte for byte by the same make.
+and is rebuilt byte for byte by the same make. **Release 1.3, speed grade
+1200, is not signed off yet**: its layout meets every figure of its limits in
+run R13, whose sign-off failed one constraint check that a later commit
+mends, and its release run is still to come.
 
 Release 1.1 is the design of commit 1f2cbad (tag `v1.1`), whose record is
 [runs/release_1_1.rst](runs/release_1_1.rst). A clean clone of that commit
@@ -64,41 +72,78 @@ layouts. Release 1.2 is the design of commit 3a8be5e.
 
 What stays open in 1.1 is listed at the end of its record. For 1.2 the record
 lists what was not run: saturation is out of the bench's reach and is proved
-on the RTL instead (`make eco-check-counters`), and two reset cases that the
-interface document now states are not run by the bench. None of them breaks a
-limit of the specification.
+on the RTL instead (`make eco-check-counters`). The sign-off fails a bench that
+presets the counters by name inside the block, so the mutant of bit 22 of
+`write_tiles` survives. The two reset cases that the interface document states
+(review rows E4 and E9) now run in the bench's `core_reset`, and the 1.2 RTL
+passes them, so nothing of 1.2 is pending. The sign-off's DRC windows hold
+522 of the 705 cells that the ECO added, and the window over the patch holds
+490 of them (`make eco-drc-windows`). None of this breaks a limit of the
+specification.
 
-CI passes (9 steps, 21.6 min at low priority beside the 1.2 release run, in a
-clean clone of commit d3af286 with an empty HOME). The figures below are those of the release runs unless the
+Speed grade 1200 (release 1.3) is the function of 1.2 closed at 833 ps on
+the same outline, pins and abstract, as a layout of its own (plan, Speed grade
+1200). Its limits are `signoff/smem_1200.limits.toml` (port budgets scaled
+with the period, SRAMs at 3.4 mW, power at most 100.0 mW, logic cell area at
+most 13,500 um2), its configuration `signoff/smem_1200.toml`, and its record
+[runs/grade_1200.rst](runs/grade_1200.rst). The 1.2 layout timed at 833 ps
+failed on 1,013 endpoints, by up to -80.9 ps. The grade changes the RTL in one
+place (`grade/rtl.patch`: port registers load whenever their port is ready,
+so that no input reaches a clock-gate enable), which a lock-step bench against
+1.2 shows invisible at the ports, and otherwise takes the block's flow with
+its own constraints and settings (SLVT port buffers, a 62 ps tree aim, a
+30 ps ECO aim and a slew and setup repair after the ECO's Vt swaps). Run H6
+ends the flow at +28.6 ps of setup at SS and +12.0 ps of hold at FF.
+
+Run R13, a clean clone of commit b68c2f6 given `make signoff
+SIGNOFF_ARGS=--record`, rebuilt all three layouts (1.1 and 1.2 byte for byte,
+the grade equal to H6, SHA-256 `c4985932...bce950ad`), and every own check
+passed on all three. Its three sign-offs side by side ran the machine out of
+memory, and those of 1.1 and the grade were run again in the same clone (see
+[runs/release_1_3.rst](runs/release_1_3.rst)). `smem_eco1` ended SIGNOFF PASS
+with R12's figures. `smem_1200` passed 28 checks, its goals among them (setup
++27.7 ps at SS and +283 ps in shift, hold +11.5 ps at FF, 95.3 mW, 12,536 um2,
+IR 1.95%), and failed `sdc`: its shift mode had taken the block's 937 ps
+bound on the crossings, where the grade's limits ask 833 ps in every mode.
+Commit 1b54a47 gives the grade shift constraints of its own, which change no
+layout. **Speed grade 1200 is therefore not signed off yet**: its release run
+under `--release` from a clean clone, with the new shift constraints, is the
+next step. Open for the grade besides: the worst vertical cut through the SRAM
+row reads 75.5% at placement against the plan's 70% (global route ends with
+no overflow, detailed routing with no violation), and its equality to 1.2 at
+the ports rests on a lock-step bench, not a proof.
+
+CI passes (11 steps, 8.7 min, in a clean clone of commit b68c2f6 with an
+empty HOME). The figures below are those of the release runs unless the
 run column names another.
 
-| Target | Specification | 1.0 | 1.1 | 1.2 | Run |
-|---|---|---|---|---|---|
-| Core clock, setup after placement | WNS no worse than -47 ps at SS | +9.2 ps, TNS 0 | same placement | same placement | T2 (57ed0eb) |
-| Core clock, setup | 937 ps at SS, 5% OCV, 30 ps uncertainty; +20 ps kept | +58.1 ps (func, SS) | +26.3 ps (func, SS) | +26.1 ps (func, SS) | 1.0; 1.1; 1.2 |
-| Hold | at SS, TT and FF, 8 ps uncertainty; +8 ps kept at FF | +12.4 ps (FF) | +12.4 ps (FF) | +12.4 ps (FF) | 1.0; 1.1; 1.2 |
-| Slack in both modes, three corners | no negative slack | 36 of 36 items pass | 36 of 36 items pass | 36 of 36 items pass | 1.0; 1.1; 1.2 |
-| Workload power at SS, SRAMs at 3 mW | at most 85.0 mW (goal of 1.1) | 88.1 mW | 83.9 mW | 83.3 mW | 1.0; 1.1; 1.2 |
-| Logic cell area | at most 12,600 um2 (goal of 1.1) | 13,048 um2 | 12,482 um2 | 12,547 um2 | 1.0; 1.1; 1.2 |
-| Read throughput | at least 1000 tiles in 1,000 cycles | 1000 | 1000 | 1000 | 1.0; 1.1; 1.2 bench (`+test=workload`) |
-| Write throughput | at least 1000 tiles in 1,000 cycles | 1000 | 1000 | 1000 | 1.0; 1.1; 1.2 bench (`+test=workload`) |
-| Read latency, conflict-free | at most 8 cycles | 7 | 7 | 7 | 1.0; 1.1; 1.2 bench (`+test=workload`) |
-| Instances after synthesis | about 50,000 (`QUEUE_DEPTH` 2 to 5) | 50,786 at depth 5 | same netlist | 50,446 from the patched RTL | 93fb3f6; 1.2 |
-| Instances after layout | | 81,061 logic cells (6,408 hold cells), 7,376 taps, 8 SRAMs | 76,919 logic cells (3,240 hold cells), 7,376 taps, 8 SRAMs | 77,412 logic cells (705 added, 212 removed), 7,376 taps, 8 SRAMs | F3; G3; E8 |
-| Clock tree of `clk` | | 2,741 buffers and 144 gates, 10 levels, 336 to 386 ps at SS | 692 buffers and 719 gates, 8 levels, 301 to 361 ps at SS | the 692 buffers of 1.1 and 4 new leaves, 719 gates, 8 levels, 301 to 361 ps at SS | F3; G3, `make clock-report`; E8 stage log |
-| Outline | 1.2 : 1, 46% utilization at floorplan | 238.788 x 198.990 um, 46.0% | same | same | F3; G3; E8 |
-| Die area at RTL freeze | at most 47,520 um2 | 47,516 um2 | 47,516 um2 | 47,516 um2 | 1.0; 1.1; 1.2 |
-| Keep-out | 15 x 15 um at the northeast corner, no cells, no M1 to M5 | held | held | held | floorplan check (on E8 too) |
-| Worst vertical cut through the SRAM row | under 70% of M4 and M6 tracks | 67.6% at placement | same placement | same placement | T2 |
-| Grid track share, M6 and M7 | at most 15% and 40% | M6 13.1%, M7 33.8% | M6 13.1%, M7 33.8% | M6 13.1%, M7 33.8% | F3; G3; E8, `make check-grid` |
-| M7 feed points | at most 40 um apart | VDD 28.2 um, VSS 28.5 um | VDD 28.2 um, VSS 28.5 um | VDD 28.2 um, VSS 28.5 um | F3; G3; E8, `make check-feeds` |
-| Shapes on M8, M9, V7, V8 in the GDS | none | none | none | none | F3; G3; E8, `make check-upper-layers` |
-| SLVT share | at most 35% of cells | 6.2% | 1.2% | 1.6% | F3; G3; E8, `make check-vt` |
-| Static IR drop (estimate, 3 mW per SRAM) | at most 2.5% per rail | worst rail 10.3 mV (1.64%) | VDD 10.8 mV (1.72%), VSS 10.4 mV (1.65%) | worst rail 10.8 mV (1.71%) | 1.0; 1.1; 1.2 |
-| Register clock slew at TT | at most 60 ps | 28.9 ps | 54.6 ps | 54.6 ps | F3; G3; E8, `make check-clock` |
-| Scan | 16 chains on `clk`, one on `pclk` | 16 x 1,236 and 43, shift simulation passes | the same | 15 x 1,236, 1,300 and 44, shift simulation passes | F3; G3; E8, `make check-scan` |
-| DRC | no marker beyond the rules that stock blocks break | 0 on 96 of 480 windows | 0 on 96 of 480 windows | 0 on 96 of 480 windows | 1.0; 1.1; 1.2 |
-| Gate simulation, final netlist | every run from every start | 24 of 24 | 24 of 24 | 24 of 24 | 1.0; 1.1; 1.2 |
+| Target | Specification | 1.0 | 1.1 | 1.2 | 1.3 (grade 1200) | Run |
+|---|---|---|---|---|---|---|
+| Core clock, setup after placement | WNS no worse than -47 ps at SS | +9.2 ps, TNS 0 | same placement | same placement | -23.2 ps at 833 ps (ideal clocks), 8 failing endpoints | T2 (57ed0eb); H6 |
+| Core clock, setup | 937 ps at SS, 5% OCV, 30 ps uncertainty; +20 ps kept | +58.1 ps (func, SS) | +26.3 ps (func, SS) | +26.1 ps (func, SS) | +27.7 ps (func, SS) at 833 ps | 1.0; 1.1; 1.2; R13 |
+| Hold | at SS, TT and FF, 8 ps uncertainty; +8 ps kept at FF | +12.4 ps (FF) | +12.4 ps (FF) | +12.4 ps (FF) | +11.5 ps (FF) | 1.0; 1.1; 1.2; R13 |
+| Slack in both modes, three corners | no negative slack | 36 of 36 items pass | 36 of 36 items pass | 36 of 36 items pass | 36 of 36 items pass | 1.0; 1.1; 1.2; R13 |
+| Workload power at SS, SRAMs at 3 mW | at most 85.0 mW (goal of 1.1) | 88.1 mW | 83.9 mW | 83.3 mW | 95.3 mW with SRAMs at 3.4 mW (limit 100.0) | 1.0; 1.1; 1.2; R13 |
+| Logic cell area | at most 12,600 um2 (goal of 1.1) | 13,048 um2 | 12,482 um2 | 12,547 um2 | 12,536 um2 (limit 13,500) | 1.0; 1.1; 1.2; R13 |
+| Read throughput | at least 1000 tiles in 1,000 cycles | 1000 | 1000 | 1000 | 1000 | 1.0; 1.1; 1.2 bench (`+test=workload`); R13 bench |
+| Write throughput | at least 1000 tiles in 1,000 cycles | 1000 | 1000 | 1000 | 1000 | 1.0; 1.1; 1.2 bench (`+test=workload`); R13 bench |
+| Read latency, conflict-free | at most 8 cycles | 7 | 7 | 7 | 7 (5.8 ns) | 1.0; 1.1; 1.2 bench (`+test=workload`); R13 bench |
+| Instances after synthesis | about 50,000 (`QUEUE_DEPTH` 2 to 5) | 50,786 at depth 5 | same netlist | 50,446 from the patched RTL | 50,082 from the grade's RTL | 93fb3f6; 1.2; R13 |
+| Instances after layout |  | 81,061 logic cells (6,408 hold cells), 7,376 taps, 8 SRAMs | 76,919 logic cells (3,240 hold cells), 7,376 taps, 8 SRAMs | 77,412 logic cells (705 added, 212 removed), 7,376 taps, 8 SRAMs | 75,196 logic cells, 7,376 taps, 8 SRAMs | F3; G3; E8; H6 |
+| Clock tree of `clk` |  | 2,741 buffers and 144 gates, 10 levels, 336 to 386 ps at SS | 692 buffers and 719 gates, 8 levels, 301 to 361 ps at SS | the 692 buffers of 1.1 and 4 new leaves, 719 gates, 8 levels, 301 to 361 ps at SS | 364 to 402 ps at SS | F3; G3, `make clock-report`; E8 stage log; H6, `make grade-check-own` |
+| Outline | 1.2 : 1, 46% utilization at floorplan | 238.788 x 198.990 um, 46.0% | same | same | same | F3; G3; E8; H6 |
+| Die area at RTL freeze | at most 47,520 um2 | 47,516 um2 | 47,516 um2 | 47,516 um2 | 47,516 um2 | 1.0; 1.1; 1.2; R13 |
+| Keep-out | 15 x 15 um at the northeast corner, no cells, no M1 to M5 | held | held | held | held | floorplan check (on E8 too); floorplan check on H6 |
+| Worst vertical cut through the SRAM row | under 70% of M4 and M6 tracks | 67.6% at placement | same placement | same placement | 75.5% at placement (open) | T2; H6 |
+| Grid track share, M6 and M7 | at most 15% and 40% | M6 13.1%, M7 33.8% | M6 13.1%, M7 33.8% | M6 13.1%, M7 33.8% | M6 13.1%, M7 33.8% | F3; G3; E8, `make check-grid`; H6 |
+| M7 feed points | at most 40 um apart | VDD 28.2 um, VSS 28.5 um | VDD 28.2 um, VSS 28.5 um | VDD 28.2 um, VSS 28.5 um | VDD 28.2 um, VSS 28.5 um | F3; G3; E8, `make check-feeds`; H6 |
+| Shapes on M8, M9, V7, V8 in the GDS | none | none | none | none | none | F3; G3; E8, `make check-upper-layers`; H6 |
+| SLVT share | at most 35% of cells | 6.2% | 1.2% | 1.6% | 10.8% | F3; G3; E8, `make check-vt`; H6 |
+| Static IR drop (estimate, 3 mW per SRAM) | at most 2.5% per rail | worst rail 10.3 mV (1.64%) | VDD 10.8 mV (1.72%), VSS 10.4 mV (1.65%) | worst rail 10.8 mV (1.71%) | VDD 12.3 mV (1.95%), VSS 11.0 mV (1.74%), at 3.4 mW per SRAM | 1.0; 1.1; 1.2; R13 |
+| Register clock slew at TT | at most 60 ps | 28.9 ps | 54.6 ps | 54.6 ps | 55.5 ps | F3; G3; E8, `make check-clock`; H6 |
+| Scan | 16 chains on `clk`, one on `pclk` | 16 x 1,236 and 43, shift simulation passes | the same | 15 x 1,236, 1,300 and 44, shift simulation passes | 16 x 1,240 and 44, shift simulation passes | F3; G3; E8, `make check-scan`; H6 |
+| DRC | no marker beyond the rules that stock blocks break | 0 on 96 of 480 windows | 0 on 96 of 480 windows | 0 on 96 of 480 windows | 0 on 96 of 480 windows | 1.0; 1.1; 1.2; R13 |
+| Gate simulation, final netlist | every run from every start | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | 1.0; 1.1; 1.2; R13 |
 
 Runs are listed in [runs/README.rst](runs/README.rst). F3 is the layout of
 release 1.0 and G3 that of 1.1 (flow of commit d18e026). R11 is the whole
@@ -126,12 +171,16 @@ G3, 6.8 ps on F3). The integration notes are in
 [doc/integration.rst](doc/integration.rst). For release 1.2, `make
 eco-views` builds the same views from the ECO layout into `build/eco1/views`.
 Its timing models are committed in `views/eco1`, and its abstract and pin
-order are those of 1.1, which the sign-off of 1.2 holds equal.
+order are those of 1.1, which the sign-off of 1.2 holds equal. For speed
+grade 1200, `make grade-views` builds its views from its own layout into
+`build/g1200/views`, and a plain `make views` builds all three. Its timing
+models are committed in `views/g1200`, its abstract and pin order equal those
+of 1.1, and the integration notes say what differs for the top.
 
 ## Layout of the repository
 
 | Folder | Contents |
-|---|---|---|---|---|---|
+|---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | testbench, reference model, SRAM and clock-gate models |
 | `model/` | Murphi models of ordering and replay (`make model`) |
@@ -145,7 +194,8 @@ order are those of 1.1, which the sign-off of 1.2 holds equal.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `tests/cases/` | bad inputs that the project's own checks must reject |
 | `eco/` | the ECO of release 1.2: RTL and bench patches, the patch derivation, the stage script and its settings |
-| `designs/` | the design description of the patched sources of 1.2 |
+| `designs/` | the design descriptions of the patched sources of 1.2 and of speed grade 1200 |
+| `grade/` | speed grade 1200: its RTL patch, settings, make targets and lock-step bench |
 
 ## Building
 
@@ -178,6 +228,16 @@ make eco1             # the ECO on that layout: build/eco1/pnr/8_eco1.{odb,def,g
 make eco-views        # views of 1.2; make eco-views-update copies the timing models to views/eco1
 make eco-check-own    # the own checks on the ECO layout, and the counters' proof
 make eco-equivalence  # the ECO's final netlist against the patched RTL
+make eco-final        # checks the final DEF of 1.2 against its release sum
+make eco-drc-windows  # the sign-off's DRC windows that hold cells of the patch
+
+make grade-sources    # RTL and bench of speed grade 1200 in build/g1200/src
+make grade-synth      # its netlist, at 833 ps
+make grade-eco        # its whole flow, from floorplan to the ECO stage, in build/g1200/pnr
+make grade-views      # its views; make grade-views-update copies the timing models to views/g1200
+make grade-check-own  # the own checks on its layout, and the counters' proof
+make grade-lockstep   # the grade's RTL beside that of 1.2, every output compared
+make grade-picture    # doc/images/g1200_routed.png
 ```
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
@@ -186,8 +246,10 @@ design, bench, coverage, mutants), the flow through placement,
 `signoff run --early` on the placed design, the floorplan check with its bad
 cases, and the equivalence check of the placed netlist, then applies the
 patches of 1.2 and runs the sign-off's function checks on them, and ends with
-a count of passed and failed steps. `make signoff` runs the whole sign-off of
-1.1 and of the ECO of 1.2 side by side, then the own checks on both layouts.
+a count of passed and failed steps, after the lock, design and bench checks
+of speed grade 1200. `make signoff` runs the whole sign-off of 1.1, of the
+ECO of 1.2 and of speed grade 1200 side by side, then the own checks on the
+three layouts.
 The ECO's patch derivation needs Python 3 and the `z3` command, and the
 counters' proof needs SymbiYosys with the Yices solver.
 
