@@ -163,9 +163,9 @@ include model/model.mk
 
 # SIGN-OFF
 # Rebuilds every stage that is out of date: release 1.1, its ECO of 1.2 and
-# speed grade 1200. The sign-offs of 1.1 and of the grade then run side by
-# side, and that of 1.2 after them, followed by the project's own checks on
-# each layout. Every part runs even when another fails. The runs' time and
+# speed grade 1200. The sign-offs of 1.1 and 1.2 then run side by side, and
+# that of the grade after them, followed by the project's own checks on each
+# layout. Every part runs even when another fails. The runs' time and
 # peak memory go to build/signoff.time, build/eco1/signoff.time and
 # build/g1200/signoff.time. A sign-off at five jobs took up to 18 GB, and
 # three side by side ran the machine's 47 GB out of memory (run R13).
@@ -181,10 +181,10 @@ signoff: $(PNR_DIR)/7_eco.gds views eco-views eco-sources grade-views grade-sour
 	@status=0; \
 	$(MAKE) --no-print-directory eco-final || status=1; \
 	( $(call signoff_run,smem,$(BUILD),$(SIGNOFF_JOBS)) ) & \
-	( $(call signoff_run,smem_1200,$(GRADE_BUILD),$(SIGNOFF_JOBS)) ) & \
+	( $(call signoff_run,smem_eco1,$(ECO_DIR),$(SIGNOFF_JOBS)) ) & \
 	wait; \
-	$(call signoff_run,smem_eco1,$(ECO_DIR),$(SIGNOFF_LAST_JOBS)); \
-	for folder in $(BUILD) $(GRADE_BUILD) $(ECO_DIR); do \
+	$(call signoff_run,smem_1200,$(GRADE_BUILD),$(SIGNOFF_LAST_JOBS)); \
+	for folder in $(BUILD) $(ECO_DIR) $(GRADE_BUILD); do \
 	    cat $$folder/signoff.log; \
 	    [ "$$(cat $$folder/signoff.status)" = 0 ] || status=1; \
 	done; \
