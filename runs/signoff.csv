@@ -16,6 +16,23 @@ smem,setup_slack_ns,0.026333
 smem,synth_cells,50778
 smem,timed_endpoints,91230
 smem,wire_length_um,1.57109e+06
+smem_1200,bench_cycles,5089
+smem_1200,bench_read_latency_cycles,7
+smem_1200,bench_read_tiles_per_kcycle,1000
+smem_1200,bench_write_tiles_per_kcycle,1000
+smem_1200,cell_area_um2,12536
+smem_1200,core_area_um2,47044.8
+smem_1200,die_area_um2,47516.4
+smem_1200,excepted_endpoints,792
+smem_1200,exceptions,10
+smem_1200,hold_slack_ns,0.01153
+smem_1200,max_delays_ns,0.833
+smem_1200,period_ns,0.833
+smem_1200,power_mw,95.3318
+smem_1200,setup_slack_ns,0.027698
+smem_1200,synth_cells,50082
+smem_1200,timed_endpoints,91506
+smem_1200,wire_length_um,1.53521e+06
 smem_eco1,bench_cycles,5039
 smem_eco1,bench_read_latency_cycles,7
 smem_eco1,bench_read_tiles_per_kcycle,1000
