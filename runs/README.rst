@@ -39,6 +39,7 @@ H3     7554ab3   5           ECO, GDS      +27.9   0        +12.8  0         0  
 H4     (5)       5           ECO, GDS      +24.3   0        +12.7  0         0      75,586  n/a                         grade_1200.rst
 H5     c888ba3   5           ECO, GDS      +5.9    0        +12.0  0         0      n/a     n/a                         grade_1200.rst
 H6     75fd0d0   5           ECO, GDS      +28.6   0        +12.0  0         0      75,196  n/a                         grade_1200.rst
+R13    b68c2f6   5           sign-off      +27.7   0        +11.5  0         0      75,196  12,536 cells                release_1_3.rst
 =====  ========  ==========  ============  ======  =======  =====  ========  =====  ======  ==========================  ==============================
 
 Runs F1 and F3 give the sign-off's worst setup (func, SS) and hold (FF), and
@@ -90,3 +91,9 @@ before its change of the ECO's slew repair was committed. H1 gives the flow's
 setup and hold after repair on global routes, the others the flow's own
 figures after the ECO (setup at SS, hold at FF). Cells count the logic cells
 of the final DEF by ``check-vt``.
+
+R13 is the whole flow, ECO, grade and sign-off of the three layouts from a
+clean clone of b68c2f6 with ``--record``. Its row gives the grade's sign-off
+figures (func at SS, FF). Two of its three sign-offs were killed when the
+machine ran out of memory and were run again in the same clone, and the
+grade's failed ``sdc`` until commit 1b54a47 (release_1_3.rst).

@@ -84,13 +84,49 @@ The two killed sign-offs were then run again in the same clone with
   The grade had taken the block's shift constraints, whose crossings keep the
   block's bound of 937 ps, while the grade's limits bound every mode to
   833 ps. Commit 1b54a47 gives the grade shift constraints of its own. They
-  change no layout. The grade's ``slack`` and ``sdc`` checks were run again on
-  the same clone with them and ``--record``.
-- ``smem``: see below.
+  change no layout. The grade's ``slack`` and ``sdc`` checks, then its
+  ``exceptions`` check, were run again in the same clone with them and
+  ``--record``: slack 36 of 36, sdc 23 of 23 and exceptions 3 of 3 passed, and
+  the recorded bound on the crossings became 0.833 ns (1.77 before, the sum
+  of both modes' bounds).
+- ``smem``: SIGNOFF PASS, 29 passed (not applicable: frozen, antenna, levels,
+  faults, record), every figure as in the 1.1 release run.
+
+runs/signoff.csv took the grade's 17 rows from these runs (commit f589d68).
 
 Since then, ``make signoff`` runs the sign-offs of 1.1 and the grade side by
 side at five jobs and that of 1.2 after them at ten. One sign-off at five jobs
 held up to 18 GB.
+
+Release run
+-----------
+
+The release run is a clean clone of commit cd2eb48 with the locked limits
+beside it and an empty build folder. There ``make build/pnr/7_eco.gds views
+eco-views eco-sources grade-views grade-sources`` built the three layouts and
+their views in 24 min, while R13's last sign-offs ran: the final DEFs of 1.1,
+1.2 and the grade came out with the sums above, and the grade's timing models
+equal those in views/g1200. The clone then took commit b9aa21e, which changes
+only the order of the sign-offs in the Makefile, and ``make signoff
+SIGNOFF_ARGS=--release SIGNOFF_JOBS=4`` ran. ``eco-start`` and ``eco-final``
+passed, the sign-offs of 1.1 and 1.2 ran side by side (56.6 min each, 9.5 GB
+and 11.6 GB at most) and that of the grade after them at ten jobs (38.2 min,
+12.2 GB). The make took 1 h 42 min and ended with::
+
+    SIGNOFF PASS smem: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS smem_eco1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF FAIL smem_1200 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
+            error run: runs/signoff.csv has no row for smem_1200: run once with --record, and commit it
+
+and ``check-own``, ``eco-check-own`` and ``grade-check-own`` passed on the
+three layouts, the counters' proof in both. The grade's record rows (commit
+f589d68) reached the clone only after its sign-off had read the file, so
+every check of the grade passed but the one that compares its figures with
+them. Its figures equal the rows (setup +27.7 ps, hold +11.5 ps, 95.332 mW,
+12,536 um2, 0.833 ns on the crossings).
+
+The grade's sign-off was then run again in the same clone, now at commit
+f589d68, alone at twelve jobs under ``--release``.
 
 Left open
 ---------

@@ -27,9 +27,9 @@ routes of its own.
 
 **Release 1.2 is signed off**, on top of release 1.1, which stays signed off
 and is rebuilt byte for byte by the same make. **Release 1.3, speed grade
-1200, is not signed off yet**: its layout meets every figure of its limits in
-run R13, whose sign-off failed one constraint check that a later commit
-mends, and its release run is still to come.
+1200, is not signed off yet**: its layout meets every figure of its limits,
+and its release run failed only the comparison with its recorded figures,
+which were committed while that run went on (see below).
 
 Release 1.1 is the design of commit 1f2cbad (tag `v1.1`), whose record is
 [runs/release_1_1.rst](runs/release_1_1.rst). A clean clone of that commit
@@ -106,9 +106,18 @@ with R12's figures. `smem_1200` passed 28 checks, its goals among them (setup
 IR 1.95%), and failed `sdc`: its shift mode had taken the block's 937 ps
 bound on the crossings, where the grade's limits ask 833 ps in every mode.
 Commit 1b54a47 gives the grade shift constraints of its own, which change no
-layout. **Speed grade 1200 is therefore not signed off yet**: its release run
-under `--release` from a clean clone, with the new shift constraints, is the
-next step. Open for the grade besides: the worst vertical cut through the SRAM
+layout, and the grade's slack, sdc and exceptions checks then passed with
+`--record` in the same clone (runs/signoff.csv, commit f589d68).
+
+The release run, a clean clone of commit cd2eb48 brought to b9aa21e (the
+order of the sign-offs) before `make signoff SIGNOFF_ARGS=--release`,
+rebuilt the three layouts byte for byte and ended with `SIGNOFF PASS smem: 30
+passed` and `SIGNOFF PASS smem_eco1: 31 passed`, with every own check passing
+on all three layouts. `smem_1200` passed 29 checks and failed `record` alone,
+because its rows of runs/signoff.csv reached the clone only after its
+sign-off had read the file. Its figures equal those rows. **Speed grade 1200
+is therefore not signed off yet**: its sign-off is being run again in the same
+clone with the rows in place. Open for the grade besides: the worst vertical cut through the SRAM
 row reads 75.5% at placement against the plan's 70% (global route ends with
 no overflow, detailed routing with no violation), and its equality to 1.2 at
 the ports rests on a lock-step bench, not a proof.
