@@ -40,6 +40,7 @@ H4     (5)       5           ECO, GDS      +24.3   0        +12.7  0         0  
 H5     c888ba3   5           ECO, GDS      +5.9    0        +12.0  0         0      n/a     n/a                         grade_1200.rst
 H6     75fd0d0   5           ECO, GDS      +28.6   0        +12.0  0         0      75,196  n/a                         grade_1200.rst
 R13    b68c2f6   5           sign-off      +27.7   0        +11.5  0         0      75,196  12,536 cells                release_1_3.rst
+1.3    f589d68   5           release       +27.7   0        +11.5  0         0      75,196  12,536 cells                release_1_3.rst
 =====  ========  ==========  ============  ======  =======  =====  ========  =====  ======  ==========================  ==============================
 
 Runs F1 and F3 give the sign-off's worst setup (func, SS) and hold (FF), and

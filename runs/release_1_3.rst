@@ -126,7 +126,14 @@ them. Its figures equal the rows (setup +27.7 ps, hold +11.5 ps, 95.332 mW,
 12,536 um2, 0.833 ns on the crossings).
 
 The grade's sign-off was then run again in the same clone, now at commit
-f589d68, alone at twelve jobs under ``--release``.
+f589d68, alone at twelve jobs under ``--release`` (55 min), and ended::
+
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS smem_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.3 is the layout of H6 under commit f589d68, with releases 1.1 and
+1.2 rebuilt byte for byte beside it.
 
 Left open
 ---------

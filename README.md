@@ -27,9 +27,9 @@ routes of its own.
 
 **Release 1.2 is signed off**, on top of release 1.1, which stays signed off
 and is rebuilt byte for byte by the same make. **Release 1.3, speed grade
-1200, is not signed off yet**: its layout meets every figure of its limits,
-and its release run failed only the comparison with its recorded figures,
-which were committed while that run went on (see below).
+1200, is signed off**: its release run passed 1.1 and 1.2 and failed the
+grade's record alone, whose rows were committed while that run went on, and
+the grade's sign-off run again in the same clone then passed (see below).
 
 Release 1.1 is the design of commit 1f2cbad (tag `v1.1`), whose record is
 [runs/release_1_1.rst](runs/release_1_1.rst). A clean clone of that commit
@@ -115,9 +115,11 @@ rebuilt the three layouts byte for byte and ended with `SIGNOFF PASS smem: 30
 passed` and `SIGNOFF PASS smem_eco1: 31 passed`, with every own check passing
 on all three layouts. `smem_1200` passed 29 checks and failed `record` alone,
 because its rows of runs/signoff.csv reached the clone only after its
-sign-off had read the file. Its figures equal those rows. **Speed grade 1200
-is therefore not signed off yet**: its sign-off is being run again in the same
-clone with the rows in place. Open for the grade besides: the worst vertical cut through the SRAM
+sign-off had read the file. Its figures equal those rows. Run again alone in the same clone, at commit
+f589d68 with the rows in place, it ended with `SIGNOFF PASS smem_1200: 30
+passed; not applicable: frozen, antenna, levels, faults`, record 19 of 19 and
+goals 10 of 10. **Speed grade 1200 is signed off** on that rerun. Open for
+the grade besides: the worst vertical cut through the SRAM
 row reads 75.5% at placement against the plan's 70% (global route ends with
 no overflow, detailed routing with no violation), and its equality to 1.2 at
 the ports rests on a lock-step bench, not a proof.
