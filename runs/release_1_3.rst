@@ -126,7 +126,7 @@ them. Its figures equal the rows (setup +27.7 ps, hold +11.5 ps, 95.332 mW,
 12,536 um2, 0.833 ns on the crossings).
 
 The grade's sign-off was then run again in the same clone, now at commit
-f589d68, alone at twelve jobs under ``--release`` (55 min), and ended::
+f589d68, alone at twelve jobs under ``--release`` (49.7 min, 11.9 GB), and ended::
 
     PASS  goals        10 of 10 items passed, 0 s
     PASS  record       19 of 19 items passed, 0 s
