@@ -158,6 +158,9 @@ include eco/eco.mk
 # SPEED GRADE 1200 OF RELEASE 1.3
 include grade/grade.mk
 
+# DERIVATIVE SMEM64
+include smem64/smem64.mk
+
 # PROTOCOL MODELS
 include model/model.mk
 

@@ -1,0 +1,46 @@
+# DERIVATIVE SMEM64
+# The function of release 1.2 with 64 KB: sixteen SRAMs, two a bank, picked by
+# row bit 11. Its sources are the frozen RTL and bench with the patches of
+# 1.2, then the derivative's own patches, copied into its build folder. It has
+# its own outline, pins, constraints, settings, layout and sign-off.
+SMEM64_NAME = smem64
+SMEM64_FOLDER = smem64
+SMEM64_BUILD ?= $(BUILD)/smem64
+SMEM64_SRC = $(SMEM64_BUILD)/src
+SMEM64_PATCHES = $(wildcard $(SMEM64_FOLDER)/rtl.patch $(SMEM64_FOLDER)/tb.patch)
+SMEM64_RTL_FILES = $(addprefix $(SMEM64_SRC)/,$(RTL_FILES))
+SMEM64_BENCH_FILES = $(addprefix $(SMEM64_SRC)/,$(BENCH_FILES))
+SMEM64_SDC = constraints/smem64_func.sdc
+SMEM64_SYNTH_DIR = $(SMEM64_BUILD)/synth
+SMEM64_PNR_DIR = $(SMEM64_BUILD)/pnr
+SMEM64_QUEUE_DEPTH ?= 4
+
+# PATCHED SOURCES
+$(SMEM64_SRC)/inputs.sha256: always-check
+	$(call hash_inputs,$(RTL_FILES) $(BENCH_FILES) $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(SMEM64_PATCHES))
+
+$(SMEM64_SRC)/patched: $(SMEM64_SRC)/inputs.sha256
+	rm -rf $(SMEM64_SRC)/rtl $(SMEM64_SRC)/tb
+	cp -r rtl tb $(SMEM64_SRC)/
+	cd $(SMEM64_SRC) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(ECO_RTL_PATCH)
+	cd $(SMEM64_SRC) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(ECO_TB_PATCH)
+	for patch in $(SMEM64_PATCHES); do (cd $(SMEM64_SRC) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$$patch) || exit 1; done
+	@touch $@
+
+smem64-sources: $(SMEM64_SRC)/patched
+
+# SYNTHESIS AND LAYOUT
+# The block's synthesis script and flow, with the derivative's top,
+# constraints and settings. GRADE names the folder whose settings every
+# stage reads after the block's.
+smem64_make = $(MAKE) --no-print-directory GRADE=$(SMEM64_FOLDER) DESIGN_TOP=$(SMEM64_NAME) QUEUE_DEPTH=$(SMEM64_QUEUE_DEPTH) \
+    SYNTH_DIR=$(SMEM64_SYNTH_DIR) RTL_FILES="$(SMEM64_RTL_FILES)" SYNTH_SDC=$(SMEM64_SDC) FUNC_SDC=$(SMEM64_SDC) \
+    PNR_DIR=$(SMEM64_PNR_DIR) CTS_ARGS="$(SMEM64_CTS_ARGS)"
+
+smem64-synth: $(SMEM64_SRC)/patched
+	@$(smem64_make) synth
+
+smem64-%: $(SMEM64_SRC)/patched $(TECH_DIR)/asap7_7m.lef
+	@$(smem64_make) $*
+
+.PHONY: smem64-sources smem64-synth
