@@ -648,3 +648,216 @@ IR drop                  about 2.1%
 Worst setup at SS        +20 ps after the ECO stage
 Worst hold at FF         +10 ps
 =======================  ==========================================
+
+Derivative smem64
+-----------------
+
+``smem64`` is the function of release 1.2 with 64 KB, for a compute unit that
+needs twice the shared memory. Each bank holds 512 rows in two
+``fakeram_256x128``, and row bit 11 picks the lower or upper SRAM. It is a
+level of its own (top module, abstract and sign-off ``smem64``) with its own
+outline, pins, constraints (constraints/smem64_func.sdc, _shift.sdc) and
+settings (smem64/), and it uses the limits of the derivative
+(``signoff/smem64.limits.toml``): the block's clocks, port budgets, IR and
+layers, workload power at most 120.0 mW with each of the sixteen SRAMs at
+3 mW, and logic cell area at most 13,500 um2. The sources are the frozen RTL
+and bench with the patches of 1.2, then the derivative's own patches
+(smem64/rtl.patch, smem64/tb.patch), applied to a copy in the build folder.
+The flow is the block's with the derivative's settings, so that 1.1, 1.2 and
+1.3 rebuild byte for byte.
+
+Size and queue depth
+~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the patched RTL at 937 ps gave, by depth:
+
+===============  =========  ==========  ==========  ================
+``QUEUE_DEPTH``  Instances  Flip-flops  Area (um2)  Logic area (um2)
+===============  =========  ==========  ==========  ================
+2                46,579     16,498      29,865      7,393
+3                49,016     17,656      30,334      7,862
+4                51,262     18,814      30,804      8,332
+5                52,458     19,972      31,166      8,694
+===============  =========  ==========  ==========  ================
+
+The area includes the sixteen SRAMs (22,472 um2). Depth 3 is nearest 50,000
+instances, so ``QUEUE_DEPTH`` is 3. The architecture note expected depth 4
+from its estimate of 49,700 instances there, and synthesis gave 1,562 more;
+the difference was not broken down. Every entry costs about 1,160
+flip-flops and 1,200 to 2,400 cells. A queue of three entries still holds a tile of every
+source while a fourth waits at its port register, so the throughput and
+latency figures of the workload run must show whether the shallower queue
+costs anything; they are judged by the sign-off goals.
+
+Outline
+~~~~~~~
+
+The floorplan script sizes the core exactly as for the block, at 46% with the
+sixteen SRAMs and the scan flip-flops counted. At depth 3 the cells take about
+9,350 um2 at scan size (7,862 um2 from synthesis and 0.084 um2 more for each
+of 17,656 flip-flops), so the core needs about 69,200 um2 and comes to about
+290.5 x 240.0 um. The die's width and height must each be 24 nm more than a
+multiple of 48 nm (Pins, below), so the script grows the core by rows and
+sites until both hold. By hand this gives a core of 290.736 x 241.920 um and a
+die of 291.816 x 243.000 um (70,911 um2, 1.2009:1, 45.3% at the floorplan).
+The floorplan run's own figures are recorded in runs/.
+
+SRAM rows and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sixteen SRAMs stand in two rows of four mirrored pairs with the block's
+channels (8.01 um between pin edges, 0.216 um between backs) and 10 um clear at
+each end. The upper SRAMs of banks 0 to 7 form the north row and the lower
+SRAMs the south row, so the two SRAMs of a bank share one column and one
+channel. The rows take 168 um of the 241.9 um core. The rest is split into
+three equal bands of about 24.6 um, snapped to 2.16 um:
+
+===============  ================  ==================================================
+Band             y (um)            Content
+===============  ================  ==================================================
+north            217.9 to 242.5    q0 and q1 output registers, ``req_`` pins
+north row        133.9 to 217.9    upper SRAMs
+middle           109.9 to 133.9    bank, replay and read select registers, read muxes
+south row        25.9 to 109.9     lower SRAMs
+south            0.5 to 25.9       q2 and q3 output registers
+===============  ================  ==================================================
+
+The hub is a vertical band about 104.7 um wide at the centre, between the
+second and third pairs, through both rows and all three bands. It holds the
+intake, the queue, the issue loop and both crossbars as in the block. A bank
+register drives the address and write data of both SRAMs of its column up and
+down its channel, and the read select flop and the 128 read muxes sit beside
+it, so that each bank sends one 128-bit read word to the hub through the
+middle band.
+
+Pins
+~~~~
+
+The abstract must be placeable in R0, MX, MY and R180 with every pin on the
+top's tracks. Two pin layers on one axis cannot both land mirrored (design
+review, row D1), so the west and east edges use M4 alone and the north and
+south edges M5 alone, and no pin lies over the keep-out. M4 and M5 have a
+48 nm pitch at a 12 nm offset, so a copy mirrored about its width W keeps the
+M5 pins on track only if W is 24 nm more than a multiple of 48 nm, and
+likewise the height for M4.
+
+=====================  =====  ======  =====================================
+Interface              Edge   Layer   Pins
+=====================  =====  ======  =====================================
+``q0_``                north  M5      1,026, west half
+``q1_``                north  M5      1,026, east half, ending at the keep-out
+``q2_``                south  M5      1,026, west half
+``q3_``                south  M5      1,026, east half
+``cpw_``               west   M4      1,122, from the south edge to the north row's top
+``clk``, ``rst_n``     west   M4      2, just above the north row
+``req_``               west   M4      101, north band
+``apb_``, ``pclk``,    east   M4      83, below the keep-out
+``presetn``
+``scan_``              east   M4      35, south of the APB pins
+``tst_``               east   M4      1,122
+=====================  =====  ======  =====================================
+
+Each group's pins are spread evenly over the free tracks of its stretch. The
+north edge is the tightest: 274.8 um lie west of the keep-out (less 1 um at
+each end), which is 5,725 M5 tracks, and the M5 straps take 13.3%, leaving
+about 4,960 free. The 2,052 pins use 41% of them, about 39% in the west half
+and 44% in the east half, against one free track in three on the block. The
+pins still have two or three free tracks between them on average, and the
+first global route must show the edge routable. West and east use about 25%
+of their M4 tracks.
+
+Vertical cuts through the SRAM rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nets that cross a vertical line through the rows run on M2, M4 and M6 in the
+bands and on M6 alone over the SRAMs. Over each row M6 gives 1,312 tracks,
+less 13% for the grid, or 1,140. Each band of about 24.6 um gives 513 M4
+tracks and 335 free M6 tracks. A full-height cut therefore has about 4,820
+tracks on M4 and M6. By cut, with the intake counted where its pins lie (the
+``cpw_`` pins spread over 217 um of the west edge, 84 um of it along each
+row), the bank nets (137 in, 128 out) crossing to the hub, and the return
+fragments running from the hub to output registers spread along their edge:
+
+=====================  =================================  =====  =====  ======
+Cut                    Nets crossing                      Full   Rows   Share
+                                                                 each   of row
+=====================  =================================  =====  =====  ======
+west of the rows       intake ``req_``, ``cpw_``          1,225  430    38%
+SRAM 1                 intake, bank 0, returns            2,300  480    42%
+SRAM 3                 intake, banks 0 to 2, returns      3,850  700    61%
+hub                    returns only                       0      0      0%
+SRAM 4                 ``tst_``, banks 5 to 7, returns    3,850  700    61%
+SRAM 6                 ``tst_``, bank 7, returns          2,300  480    42%
+=====================  =================================  =====  =====  ======
+
+The full cut next to the hub reaches about 80% of its M4 and M6 tracks, as
+the design review recomputed (80 to 82%). The bands cannot take all of it:
+near the hub the middle band carries three banks' 795 nets against 848 tracks
+and each return band about 870 fragments against 848, so about 270 nets a
+row spill onto the rows' M6, on top of the intake's 430. That puts the rows
+near 61% at the cuts beside the hub, under the 70% bar, with the bands near
+100% and M2 taking the excess there. The block's estimate for its single row
+was 82 to 84% and global route measured 67.6%. The placement step prints the
+measured table for both rows from the global route's guides. If a row goes
+over 70%, the first remedy is the bands' split (the middle band carries the
+least), then the return registers' rows, before the pins are moved.
+
+Keep-out and grid
+~~~~~~~~~~~~~~~~~
+
+The keep-out is the block's: 15 x 15 um at the northeast corner, a hard
+placement blockage with routing blockages on M1 to M5. The grid keeps the
+block's straps and track shares (M5 0.12 um at 3.6 um, M6 0.544 um at
+10.8 um and 13.1%, M7 0.544 um at 4.0 um and 33.8%) and its feed pitch of
+28 um rather than the 40 um that the specification allows (design review,
+row D3). That gives 11 columns by 9 rows of feeds, 99 a rail. The sixteen
+SRAMs at 3 mW are 48 mW, and the logic is estimated at 55 to 65 mW, so each
+rail carries 165 to 180 mA, or 1.7 to 1.8 mA a feed against 1.9 mA on 1.2,
+whose drop was 1.71%. The estimate is 1.5 to 2.0% against 2.5%.
+
+Clock tree and SRAM lead
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is planned from the register map as in release 1.1, with the gates
+of the same register groups and 16 SRAM clock pins hung on the register tree
+after it is built. The macro needs 50 ps of setup and 50 ps of hold on every
+input and gives its output 218 ps after the clock (240 ps with the macro's
+10% derate). Its inputs come from the bank and replay registers a few
+micrometres away in the middle band, so an input path is about 70 ps at SS
+and 30 to 40 ps at FF. A lead of L at SS comes to about 0.65 L at FF. Hold at
+FF then needs about 30 + 0.65 L >= 50 + 8 ps of uncertainty, so L >= 45 ps,
+and 1.1's lead of 47 to 55 ps still took 717 hold cells on SRAM inputs. The
+derivative leads by 70 ps at SS (about 45 ps at FF). An input path then has
+937 - 70 - 50 - 30 = 787 ps at SS, of which the stall's replay select and its
+fanout take about 350 ps, and the read path from the SRAM through the read
+select to T gains the 20 ps more. The check of the clock tree holds the lead
+to 70 +- 25 ps. Register clock slew stays under 60 ps at TT.
+
+Scan and estimate
+~~~~~~~~~~~~~~~~~
+
+Scan is the block's: 16 chains on ``clk`` of about 1,100 flip-flops and one on
+``pclk``, balanced, stitched after global placement and again along the
+tree's leaves.
+
+=======================  ==================================================
+Item                     Estimate at ``QUEUE_DEPTH`` 3 after routing
+=======================  ==================================================
+Synthesis instances      49,016
+Logic cells              68,000 to 74,000 (1.2: 75,196 at depth 5)
+Cell area                11,300 to 12,300 um2 (goal 13,500)
+Power at SS              100 to 115 mW (goal 120.0)
+IR drop                  1.5 to 2.0% (limit 2.5%)
+Placed setup at SS       -20 to -60 ps; the RTL patch is changed until it
+                         is no worse than -47 ps
+Final setup at SS        +20 ps after the ECO stage
+Final hold at FF         +8 ps
+Hold cells               SRAM inputs 300, scan links 200, ports 1,300,
+                         functional 1,100
+=======================  ==================================================
+
+At depth 4 the same estimate would be 71,000 to 77,000 logic cells and
+11,800 to 12,800 um2. The longest new paths are the read select into T
+(SRAM clock-to-output, the select mux, the read crossbar and 60 to 120 um of
+wire, about 525 ps against 860 to 900 ps) and the hub's bank data to the
+middle band (up to 125 um, 25 ps more than on the block).
