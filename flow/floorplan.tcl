@@ -82,6 +82,25 @@ set core_width [snap_up [expr {$aspect_ratio * ($core_height + 2 * $margin) - 2 
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
+# A die that must sit mirrored on the top's tracks ends its width and height
+# at a fixed residue of the pin layers' pitch, found by growing the core.
+if {[info exists die_track_pitch]} {
+    proc off_residue {size} {
+        set nm [expr {round($size * 1000)}]
+        set pitch [expr {round($::die_track_pitch * 1000)}]
+        return [expr {($nm - round($::die_track_residue * 1000)) % $pitch != 0}]
+    }
+    while {[off_residue [expr {$core_height + 2 * $margin}]]} {
+        set core_height [expr {$core_height + $row_height}]
+    }
+    set core_width [snap_up [expr {$aspect_ratio * ($core_height + 2 * $margin) - 2 * $margin}] $site_width]
+    while {[off_residue [expr {$core_width + 2 * $margin}]]} {
+        set core_width [expr {$core_width + $site_width}]
+    }
+    set die_width [expr {$core_width + 2 * $margin}]
+    set die_height [expr {$core_height + 2 * $margin}]
+}
+
 # A speed grade keeps the outline of the block it stands in for.
 if {[info exists fixed_die]} {
     lassign $fixed_die die_width die_height
@@ -106,25 +125,47 @@ source $tracks_script
 # instance names apart.
 set names [lmap inst $srams {$inst getName}]
 set numbers [lmap name $names {regexp -all -inline {[0-9]+} $name}]
-set position -1
-for {set i 0} {$i < [llength [lindex $numbers 0]]} {incr i} {
-    if {[llength [lsort -unique [lmap list $numbers {lindex $list $i}]]] == $sram_count} {
-        set position $i
-        break
-    }
+if {![info exists sram_rows]} {
+    set sram_rows 1
 }
+set per_row [expr {$sram_count / $sram_rows}]
+proc index_position {numbers count} {
+    for {set i 0} {$i < [llength [lindex $numbers 0]]} {incr i} {
+        if {[llength [lsort -unique [lmap list $numbers {lindex $list $i}]]] == $count} {
+            return $i
+        }
+    }
+    return -1
+}
+set position [index_position $numbers $per_row]
 if {$position < 0} {
     error "floorplan: no index tells the SRAM instances apart: $names"
 }
+# With two rows, a name pattern for each row, south first, picks the row.
 set order {}
 foreach inst $srams list $numbers {
-    lappend order [list [lindex $list $position] $inst]
+    set row 0
+    if {$sram_rows > 1} {
+        set row [lsearch -exact [lmap pattern $sram_row_patterns {string match $pattern [$inst getName]}] 1]
+        if {$row < 0} {
+            error "floorplan: [$inst getName] matches no row of $sram_row_patterns"
+        }
+    }
+    lappend order [list [expr {$row * 1000 + [lindex $list $position]}] $inst]
 }
 set srams [lmap pair [lsort -integer -index 0 $order] {lindex $pair 1}]
 
 set sram_width [um [[[lindex $srams 0] getMaster] getWidth]]
 set sram_height [um [[[lindex $srams 0] getMaster] getHeight]]
 set sram_y [snap_near [expr {$margin + ($core_height - $sram_height) / 2}] $sram_y_grid]
+# Two rows split the rest of the core into three equal bands: south returns,
+# bank registers between the rows, north returns.
+set row_ys [list $sram_y]
+if {$sram_rows == 2} {
+    set band [expr {($core_height - 2 * $sram_height) / 3}]
+    set sram_y [snap_near [expr {$margin + $band}] $sram_y_grid]
+    set row_ys [list $sram_y [snap_near [expr {$margin + 2 * $band + $sram_height}] $sram_y_grid]]
+}
 set row_west [expr {$margin + [snap_up $row_end_clearance $site_width]}]
 set row_east [expr {$margin + $core_width - [snap_up $row_end_clearance $site_width]}]
 
@@ -143,21 +184,24 @@ set east_x [list [site_x [expr {$row_east - $sram_width}] down]]
 set east_x [linsert $east_x 0 [site_x [expr {[lindex $east_x 0] - $sram_channel - $sram_width}] down]]
 set east_x [linsert $east_x 0 [site_x [expr {[lindex $east_x 0] - $sram_back_gap - $sram_width}] down]]
 set east_x [linsert $east_x 0 [site_x [expr {[lindex $east_x 0] - $sram_channel - $sram_width}] down]]
-set sram_boxes {}
-foreach inst $srams x [concat $west_x $east_x] orient {MY R0 MY R0 MY R0 MY R0} {
-    place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orient -exact
-    $inst setPlacementStatus FIRM
-    set box [$inst getBBox]
-    lappend sram_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+foreach y $row_ys row [lrange [list 0 1] 0 [expr {$sram_rows - 1}]] {
+    set sram_boxes {}
+    set row_srams [lrange $srams [expr {$row * $per_row}] [expr {($row + 1) * $per_row - 1}]]
+    foreach inst $row_srams x [concat $west_x $east_x] orient {MY R0 MY R0 MY R0 MY R0} {
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+        $inst setPlacementStatus FIRM
+        set box [$inst getBBox]
+        lappend sram_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+    set sram_top [expr {$y + $sram_height}]
+    set hub_west [lindex $sram_boxes 3 2]
+    set hub_east [lindex $sram_boxes 4 0]
+    puts [format "sram row: y %.3f to %.3f, ends clear %.3f and %.3f um, channels %s um, hub %.3f um wide" \
+        $y $sram_top [expr {[lindex $sram_boxes 0 0] - $margin}] \
+        [expr {$margin + $core_width - [lindex $sram_boxes 7 2]}] \
+        [join [lmap pair {0 1 2 3} {format %.3f [expr {[lindex $sram_boxes [expr {2 * $pair + 1}] 0] - [lindex $sram_boxes [expr {2 * $pair}] 2]}]}] /] \
+        [expr {$hub_east - $hub_west}]]
 }
-set sram_top [expr {$sram_y + $sram_height}]
-set hub_west [lindex $sram_boxes 3 2]
-set hub_east [lindex $sram_boxes 4 0]
-puts [format "sram row: y %.3f to %.3f, ends clear %.3f and %.3f um, channels %s um, hub %.3f um wide" \
-    $sram_y $sram_top [expr {[lindex $sram_boxes 0 0] - $margin}] \
-    [expr {$margin + $core_width - [lindex $sram_boxes 7 2]}] \
-    [join [lmap pair {0 1 2 3} {format %.3f [expr {[lindex $sram_boxes [expr {2 * $pair + 1}] 0] - [lindex $sram_boxes [expr {2 * $pair}] 2]}]}] /] \
-    [expr {$hub_east - $hub_west}]]
 
 # KEEP-OUT
 set keepout_x [expr {$die_width - $keepout_size}]
@@ -298,7 +342,10 @@ proc place_group {edge low high patterns {first_limit {}}} {
     }
     set first_high [expr {$first_limit eq {} ? $high : min($high, $first_limit)}]
     set first_slots [track_slots $first_layer $low $first_high $stride]
-    set second_slots [track_slots $second_layer $low $high 1]
+    set second_slots {}
+    if {$second_layer ne {}} {
+        set second_slots [track_slots $second_layer $low $high 1]
+    }
     set first_count [expr {min([llength $first_slots], int(ceil($count * $::first_layer_share)))}]
     set second_count [expr {$count - $first_count}]
     if {$second_count > [llength $second_slots]} {

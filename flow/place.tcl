@@ -63,31 +63,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # CONGESTION
 global_route -congestion_report_file $pnr_dir/3_place_congestion.rpt -allow_congestion
 
-# Vertical cuts through the SRAM row: nets that cross each cut on M4 and M6
+# Vertical cuts through each SRAM row: nets that cross each cut on M4 and M6
 # against the tracks there. M4 is blocked over the SRAMs, and the grid's M6
 # straps take their share of M6.
-set srams {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $sram_master} {
-        lappend srams [$inst getBBox]
-    }
-}
-set srams [lsort -integer -index 0 [lmap box $srams {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]]
-set row_low [lindex $srams 0 1]
-set row_high [lindex $srams 0 3]
-set cuts {}
-foreach box $srams {
-    lappend cuts [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
-}
-for {set i 0} {$i < [llength $srams] - 1} {incr i} {
-    set gap_low [lindex $srams $i 2]
-    set gap_high [lindex $srams [expr {$i + 1}] 0]
-    if {$gap_high > $gap_low} {
-        lappend cuts [expr {($gap_low + $gap_high) / 2}]
-    }
-}
-set cuts [lsort -integer $cuts]
-
 set straps {}
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -99,73 +77,98 @@ foreach net_name {VDD VSS} {
     }
 }
 
-set crossing [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    foreach guide [$net getGuides] {
-        set layer [[$guide getLayer] getName]
-        if {$layer ni {M4 M6}} {
-            continue
-        }
-        set box [$guide getBox]
-        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {$middle <= $row_low || $middle >= $row_high} {
-            continue
-        }
-        foreach cut $cuts {
-            if {[$box xMin] < $cut && [$box xMax] > $cut} {
-                dict set crossing $cut $layer [$net getName] 1
-            }
-        }
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
-
-puts "congestion: vertical cuts through the SRAM row, y [um $row_low] to [um $row_high] um"
-puts [format "%10s %9s %9s %9s %9s %7s" "x um" "M4 used" "M4 free" "M6 used" "M6 free" "share"]
 set worst 0.0
-foreach cut $cuts {
-    set free [dict create M4 0 M6 0]
-    foreach layer {M4 M6} {
-        set layer_object [$tech findLayer $layer]
-        lassign [[$block findTrackGrid $layer_object] getGridPatternY 0] origin count step
-        set reach [expr {[$layer_object getSpacing [$layer_object getWidth] 0] + [$layer_object getWidth] / 2}]
-        for {set k 0} {$k < $count} {incr k} {
-            set y [expr {$origin + $k * $step}]
-            if {$y <= $row_low || $y >= $row_high} {
+foreach row_key [lsort -integer [dict keys $rows]] {
+    set srams [lsort -integer -index 0 [dict get $rows $row_key]]
+    set row_low [lindex $srams 0 1]
+    set row_high [lindex $srams 0 3]
+    set cuts {}
+    foreach box $srams {
+        lappend cuts [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+    }
+    for {set i 0} {$i < [llength $srams] - 1} {incr i} {
+        set gap_low [lindex $srams $i 2]
+        set gap_high [lindex $srams [expr {$i + 1}] 0]
+        if {$gap_high > $gap_low} {
+            lappend cuts [expr {($gap_low + $gap_high) / 2}]
+        }
+    }
+    set cuts [lsort -integer $cuts]
+
+    set crossing [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        foreach guide [$net getGuides] {
+            set layer [[$guide getLayer] getName]
+            if {$layer ni {M4 M6}} {
                 continue
             }
-            set blocked 0
-            if {$layer eq "M4"} {
-                foreach box $srams {
-                    if {$cut > [lindex $box 0] && $cut < [lindex $box 2]} {
-                        set blocked 1
-                    }
-                }
-            } else {
-                foreach box $straps {
-                    if {$cut > [lindex $box 0] && $cut < [lindex $box 2] && $y > [lindex $box 1] - $reach && $y < [lindex $box 3] + $reach} {
-                        set blocked 1
-                        break
-                    }
-                }
+            set box [$guide getBox]
+            set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$middle <= $row_low || $middle >= $row_high} {
+                continue
             }
-            if {!$blocked} {
-                dict incr free $layer
+            foreach cut $cuts {
+                if {[$box xMin] < $cut && [$box xMax] > $cut} {
+                    dict set crossing $cut $layer [$net getName] 1
+                }
             }
         }
     }
-    set used [dict create M4 0 M6 0]
-    foreach layer {M4 M6} {
-        if {[dict exists $crossing $cut $layer]} {
-            dict set used $layer [dict size [dict get $crossing $cut $layer]]
+
+    puts "congestion: vertical cuts through the SRAM row, y [um $row_low] to [um $row_high] um"
+    puts [format "%10s %9s %9s %9s %9s %7s" "x um" "M4 used" "M4 free" "M6 used" "M6 free" "share"]
+    foreach cut $cuts {
+        set free [dict create M4 0 M6 0]
+        foreach layer {M4 M6} {
+            set layer_object [$tech findLayer $layer]
+            lassign [[$block findTrackGrid $layer_object] getGridPatternY 0] origin count step
+            set reach [expr {[$layer_object getSpacing [$layer_object getWidth] 0] + [$layer_object getWidth] / 2}]
+            for {set k 0} {$k < $count} {incr k} {
+                set y [expr {$origin + $k * $step}]
+                if {$y <= $row_low || $y >= $row_high} {
+                    continue
+                }
+                set blocked 0
+                if {$layer eq "M4"} {
+                    foreach box $srams {
+                        if {$cut > [lindex $box 0] && $cut < [lindex $box 2]} {
+                            set blocked 1
+                        }
+                    }
+                } else {
+                    foreach box $straps {
+                        if {$cut > [lindex $box 0] && $cut < [lindex $box 2] && $y > [lindex $box 1] - $reach && $y < [lindex $box 3] + $reach} {
+                            set blocked 1
+                            break
+                        }
+                    }
+                }
+                if {!$blocked} {
+                    dict incr free $layer
+                }
+            }
         }
+        set used [dict create M4 0 M6 0]
+        foreach layer {M4 M6} {
+            if {[dict exists $crossing $cut $layer]} {
+                dict set used $layer [dict size [dict get $crossing $cut $layer]]
+            }
+        }
+        set share [expr {double([dict get $used M4] + [dict get $used M6]) / max(1, [dict get $free M4] + [dict get $free M6])}]
+        set worst [expr {max($worst, $share)}]
+        puts [format "%10.2f %9d %9d %9d %9d %6.1f%%" [um $cut] [dict get $used M4] [dict get $free M4] \
+            [dict get $used M6] [dict get $free M6] [expr {100 * $share}]]
     }
-    set share [expr {double([dict get $used M4] + [dict get $used M6]) / max(1, [dict get $free M4] + [dict get $free M6])}]
-    set worst [expr {max($worst, $share)}]
-    puts [format "%10.2f %9d %9d %9d %9d %6.1f%%" [um $cut] [dict get $used M4] [dict get $free M4] \
-        [dict get $used M6] [dict get $free M6] [expr {100 * $share}]]
 }
 puts [format "congestion: worst cut %.1f%% of its M4 and M6 tracks" [expr {100 * $worst}]]
 
