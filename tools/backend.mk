@@ -9,3 +9,6 @@ GRADE_CTS_ARGS ?= -max_skew 15 -max_slew 62
 # FUNCTIONAL ECO
 # The ECO stage sources this hook before its repairs.
 ECO_PNR_ENV ?= ECO_REPAIR_HOOK=tools/eco_repair.tcl
+# The derivative smem64 takes the grade's slew aim, since its gated leaves
+# spread over a die half as large again.
+SMEM64_CTS_ARGS ?= -max_skew 15 -max_slew 62
