@@ -219,3 +219,72 @@ P12       low       The power base is 93.60 mW, not 93.9, and the   Measured on 
 P13       low       No routing figure was given for the trial.      The record gives overflow, gcell edges over     runs/grade_1200.rst, ``check-grid``
                                                                     the adjusted capacity and track shares.
 ========  ========  ==============================================  ==============================================  ==============================================
+
+Derivative smem64
+-----------------
+
+Rows D1 to D5 come from the review of the derivative's plan, limits and work
+order before they were locked. Rows Q1 to Q10 come from a fresh reviewer
+given the requirements, the derivative's limits and the plan's section on the
+derivative alone, after the section was written and before the first
+routing. Where the reviewer's arithmetic was wrong, the row says so. Runs of
+the derivative are in runs/smem64.rst.
+
+========  ========  ==============================================  ==============================================  ==============================================
+Case      Severity  Failing case                                    Fix                                             Covered by
+========  ========  ==============================================  ==============================================  ==============================================
+D1        high      With M4 and M6 pins on west and east, and M5    M4 alone on west and east, M5 alone on north    ``make smem64-check-top`` in R0, MX, MY and
+                    and M7 on north and south, no placement of a    and south, no pin over the keep-out, die width  R180; ``smem64-check-floorplan`` (pin sides,
+                    mirrored copy puts both layers of an axis on    and height each 24 nm more than a multiple of   die residue); pin-edge congestion at the first
+                    the top's tracks (M4 and M6 residues differ by  48 nm.                                          global route
+                    8 nm modulo 16).
+D2        medium    A read select taken from the bank register, or  The select is a flop per bank loaded at the     Bench cases of the derivative (alternating
+                    a select flop loaded from it every edge, picks  SRAM input edge from the same bank-or-replay    SRAMs under a held return port), the sign-off's
+                    the wrong SRAM when a stall makes the macro     source that drives ``ce_in`` and the address.   gate simulation
+                    read again from the replay register, and T
+                    captures X.
+D3        medium    At the 40 um feed pitch that the                The block's pitch of about 28 um is kept: 99    Sign-off ``ir`` of smem64, ``check-feeds``
+                    specification allows, each feed serves twice    feeds a rail in 11 columns and 9 rows.
+                    the area and the drop is estimated at 2.3 to
+                    3.1%.
+D4        low       The nearest-50,000 rule was expected to pick    Estimates at the depth chosen. Synthesis gave   Synthesis record (plan, Size and queue depth),
+                    depth 4, while the draft's estimates were made  49,016 instances at depth 3 and 51,262 at       sign-off ``goals``
+                    at depth 5.                                     depth 4, so the depth is 3. Cell-area goal
+                                                                    13,500 um2.
+D5        medium    The released block in R180 needs Y + H to be    ``make check-top`` is run on the released       ``make check-top`` of ``smem`` in R180
+                    24 mod 48 nm for M4 and 32 mod 64 nm for M6,    abstract in R180 and the integration note says
+                    which no Y meets, so the note's "R0 or R180"    what it shows. The block does not change.
+                    is not shown.
+Q1        low       The outline rule grows the core until both      No change. The floorplan run gave 291.816 x     ``smem64-check-floorplan`` (utilization 46 +-
+                    residues hold, so utilization ends below 46%.   243.000 um, 1.201:1, 45.6%. The reviewer's      1 %, aspect 1.2 +- 0.01)
+                                                                    smaller outline (289.224 um wide) is 1.190:1,
+                                                                    not 1.2.
+Q2        medium    Near the hub the middle band carries three      The measured cut table covers the rows; the     Cut table of the placement and routing steps
+                    banks' nets and about 124 ``cpw_`` nets         bands are judged by the global route's          (runs/smem64.rst)
+                    against about 826 tracks, so the band, not the  overflow there. If a row or band overflows,
+                    return bands, overflows first.                  the middle band is widened first.
+Q3        medium    The SLVT share has no estimate, and repair      The project's Vt check holds the share to 35%   ``smem64-check-own`` (``check-vt``)
+                    may move paths to SLVT.                         on the routed layout.
+Q4        medium    The mapping of row bit 11 to SRAM, bank and     The interface document gives the map for every  Bench cases of the derivative (rows differing
+                    word was not stated for every swizzle mode.     mode: bit 11 enters no swizzle and picks the    only in bit 11, read after write across rows
+                                                                    SRAM; the word is row bits 10 to 3.             2,047 and 2,048, every mode over 4,096 rows)
+Q5        medium    A mirrored copy presents its M6 and M7 straps   Not changed in this pass. The feeds of a        Open (runs/smem64.rst)
+                    and feeds at mirrored places, which a top's     mirrored copy are the mirror of its feeds; the
+                    grid must meet.                                 integration note is to list them by
+                                                                    orientation.
+Q6        medium    Depth 3 may cost throughput.                    The rule of the architecture note picks 3.      ``workload`` (``FIGURE`` lines), sign-off
+                                                                    Throughput does not depend on the depth there,  ``goals``
+                                                                    and the workload run measures it.
+Q7        low       A lead tolerance of 25 ps lets the SRAM lead    The clock check holds the derivative's lead to  ``smem64-check-own`` (``check-clock``)
+                    fall to 45 ps at SS, 1.1's regime of 717 hold   70 +- 15 ps.
+                    cells.
+Q8        low       Clock slew is judged at TT, a corner that       No change: the specification sets the 60 ps     ``check-clock`` at TT
+                    sign-off does not time.                         limit at TT, and the project's check reads it
+                                                                    there.
+Q9        low       The power range did not add up (48 + 55 to 65   Range corrected to 103 to 113 mW, with the      Sign-off ``power`` and ``goals``
+                    is 103 to 113 mW).                              basis of the logic's share.
+Q10       low       Bands were called equal and snapped, and the    Text corrected: row origins snap to 2.16 um,    Floorplan log (runs/smem64.rst)
+                    pins were said to have two or three free        bands of 25.4, 24.0 and 24.5 um, 1.4 free
+                    tracks between them. The reviewer's hub width   tracks between north pins. The hub is 104.3 um
+                    of 120.1 um leaves out the four channels.       by the floorplan run.
+========  ========  ==============================================  ==============================================  ==============================================

@@ -710,7 +710,8 @@ channels (8.01 um between pin edges, 0.216 um between backs) and 10 um clear at
 each end. The upper SRAMs of banks 0 to 7 form the north row and the lower
 SRAMs the south row, so the two SRAMs of a bank share one column and one
 channel. The rows take 168 um of the 241.9 um core. The rest is split into
-three equal bands of about 24.6 um, snapped to 2.16 um:
+three bands of about 24.6 um, with each row's origin snapped to 2.16 um (rows
+and M4 tracks), so the bands come to 25.4, 24.0 and 24.5 um:
 
 ===============  ================  ==================================================
 Band             y (um)            Content
@@ -761,9 +762,9 @@ Each group's pins are spread evenly over the free tracks of its stretch. The
 north edge is the tightest: 274.8 um lie west of the keep-out (less 1 um at
 each end), which is 5,725 M5 tracks, and the M5 straps take 13.3%, leaving
 about 4,960 free. The 2,052 pins use 41% of them, about 39% in the west half
-and 44% in the east half, against one free track in three on the block. The
-pins still have two or three free tracks between them on average, and the
-first global route must show the edge routable. West and east use about 25%
+and 44% in the east half, against one free track in three on the block. That
+leaves 1.4 free tracks between pins on average, and the first global route
+must show the edge routable. West and east use about 25%
 of their M4 tracks.
 
 Vertical cuts through the SRAM rows
@@ -811,8 +812,9 @@ block's straps and track shares (M5 0.12 um at 3.6 um, M6 0.544 um at
 10.8 um and 13.1%, M7 0.544 um at 4.0 um and 33.8%) and its feed pitch of
 28 um rather than the 40 um that the specification allows (design review,
 row D3). That gives 11 columns by 9 rows of feeds, 99 a rail. The sixteen
-SRAMs at 3 mW are 48 mW, and the logic is estimated at 55 to 65 mW, so each
-rail carries 165 to 180 mA, or 1.7 to 1.8 mA a feed against 1.9 mA on 1.2,
+SRAMs at 3 mW are 48 mW, and the logic is estimated at 55 to 65 mW (1.2's
+59.3 mW, less the flip-flops of two queue entries, plus the second SRAM's
+loads and longer wires), so each rail carries 165 to 180 mA, or 1.7 to 1.8 mA a feed against 1.9 mA on 1.2,
 whose drop was 1.71%. The estimate is 1.5 to 2.0% against 2.5%.
 
 Clock tree and SRAM lead
@@ -831,7 +833,7 @@ derivative leads by 70 ps at SS (about 45 ps at FF). An input path then has
 937 - 70 - 50 - 30 = 787 ps at SS, of which the stall's replay select and its
 fanout take about 350 ps, and the read path from the SRAM through the read
 select to T gains the 20 ps more. The check of the clock tree holds the lead
-to 70 +- 25 ps. Register clock slew stays under 60 ps at TT.
+to 70 +- 15 ps, so that it never falls to 1.1's regime. Register clock slew stays under 60 ps at TT.
 
 Scan and estimate
 ~~~~~~~~~~~~~~~~~
@@ -846,7 +848,7 @@ Item                     Estimate at ``QUEUE_DEPTH`` 3 after routing
 Synthesis instances      49,016
 Logic cells              68,000 to 74,000 (1.2: 75,196 at depth 5)
 Cell area                11,300 to 12,300 um2 (goal 13,500)
-Power at SS              100 to 115 mW (goal 120.0)
+Power at SS              103 to 113 mW (goal 120.0)
 IR drop                  1.5 to 2.0% (limit 2.5%)
 Placed setup at SS       -20 to -60 ps; the RTL patch is changed until it
                          is no worse than -47 ps
