@@ -7,7 +7,11 @@
 source flow/hold_classes.tcl
 
 proc hold_parts {pin_name} {
-    with_output_to_variable text {report_checks -path_delay min -to [get_pins $pin_name] -format full_clock_expanded -digits 2}
+    set end [get_ports -quiet $pin_name]
+    if {$end eq {}} {
+        set end [get_pins $pin_name]
+    }
+    with_output_to_variable text {report_checks -path_delay min -to $end -format full_clock_expanded -digits 2}
     set clock_pins {}
     set parts [dict create uncertainty 0.0 crpr 0.0 hold_time 0.0 slack 0.0 corner ?]
     foreach line [split $text "\n"] {
