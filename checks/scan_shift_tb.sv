@@ -1,4 +1,13 @@
 // Shifts a known pattern through every scan chain of a netlist.
+
+// The derivative passes its top and row width.
+`ifndef SMEM_TOP
+`define SMEM_TOP smem
+`endif
+`ifndef SMEM_ROW_BITS
+`define SMEM_ROW_BITS 88
+`endif
+
 module scan_shift_tb;
 
   `include "chains.svh"
@@ -12,16 +21,16 @@ module scan_shift_tb;
   logic          presetn = 1'b0;
   logic          req_valid = 1'b0;
   logic          req_ready;
-  logic [87:0]   req_row = '0;
+  logic [`SMEM_ROW_BITS-1:0] req_row = '0;
   logic [1:0]    req_quadrant = '0;
   logic          req_transpose = 1'b0;
   logic          cpw_valid = 1'b0;
   logic          cpw_ready;
-  logic [87:0]   cpw_row = '0;
+  logic [`SMEM_ROW_BITS-1:0] cpw_row = '0;
   logic [1023:0] cpw_data = '0;
   logic          tst_valid = 1'b0;
   logic          tst_ready;
-  logic [87:0]   tst_row = '0;
+  logic [`SMEM_ROW_BITS-1:0] tst_row = '0;
   logic [1023:0] tst_data = '0;
   logic          q0_valid;
   logic          q0_ready = 1'b0;
@@ -47,7 +56,7 @@ module scan_shift_tb;
   logic [16:0]   scan_in = '0;
   logic [16:0]   scan_out;
 
-  smem dut (.*);
+  `SMEM_TOP dut (.*);
 
   // PATTERN
   // A fixed lead-in of both levels and both edges, then pseudo-random bits.

@@ -35,7 +35,7 @@ smem64-sources: $(SMEM64_SRC)/patched
 # stage reads after the block's.
 smem64_make = $(MAKE) --no-print-directory GRADE=$(SMEM64_FOLDER) DESIGN_TOP=$(SMEM64_NAME) QUEUE_DEPTH=$(SMEM64_QUEUE_DEPTH) \
     SYNTH_DIR=$(SMEM64_SYNTH_DIR) RTL_FILES="$(SMEM64_RTL_FILES)" SYNTH_SDC=$(SMEM64_SDC) FUNC_SDC=$(SMEM64_SDC) \
-    PNR_DIR=$(SMEM64_PNR_DIR) CTS_ARGS="$(SMEM64_CTS_ARGS)"
+    PNR_DIR=$(SMEM64_PNR_DIR) EQ_DIR=$(SMEM64_BUILD)/eq CTS_ARGS="$(SMEM64_CTS_ARGS)"
 
 smem64-synth: $(SMEM64_SRC)/patched
 	@$(smem64_make) synth
@@ -44,3 +44,18 @@ smem64-%: $(SMEM64_SRC)/patched $(TECH_DIR)/asap7_7m.lef
 	@$(smem64_make) $*
 
 .PHONY: smem64-sources smem64-synth
+
+# OWN CHECKS ON THE DERIVATIVE'S LAYOUT
+# The check benches take the derivative's top and row width, and the clock
+# check its SRAM lead.
+SMEM64_CHECK_DEFINES = SMEM_TOP=smem64 SMEM_ROW_BITS=96
+smem64_checks_make = $(smem64_make) CHECKS_DIR=$(SMEM64_BUILD)/checks FEEDS_CONFIG=signoff/$(SMEM64_NAME).toml \
+    CLOCK_SRAM_LEAD=70 CLOCK_SRAM_LEAD_TOLERANCE=15 CHECKS_SIM_DEFINES="$(SMEM64_CHECK_DEFINES)"
+
+smem64-check-own: smem64-eco
+	@$(smem64_checks_make) check-own
+
+smem64-check-own-bad: smem64-eco
+	@$(smem64_checks_make) check-own-bad
+
+.PHONY: smem64-check-own smem64-check-own-bad
