@@ -120,7 +120,7 @@ FLOORPLAN_CHECK = openroad -no_init -no_splash -exit checks/check_floorplan.tcl
 
 check-floorplan: $(PNR_DIR)/3_place.odb
 	DEF=$(PNR_DIR)/3_place.def FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def SETTINGS=flow/settings.tcl \
-	    CHAINS=$(PNR_DIR)/scan_chains.txt $(FLOORPLAN_CHECK)
+	    CHAINS=$(FLOORPLAN_CHAINS) $(FLOORPLAN_CHECK)
 
 check-floorplan-bad: $(PNR_DIR)/3_place.odb
 	@for case in tests/cases/floorplan_bad_*.def; do \
@@ -133,11 +133,12 @@ check-floorplan-bad: $(PNR_DIR)/3_place.odb
 	done
 	@echo "check-floorplan-bad: the settings case"
 	@if DEF=$(PNR_DIR)/3_place.def FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def SETTINGS=tests/cases/settings_bad.tcl \
-	    CHAINS=$(PNR_DIR)/scan_chains.txt \
+	    CHAINS=$(FLOORPLAN_CHAINS) \
 	    $(FLOORPLAN_CHECK) > $(BUILD)/check_floorplan_bad.log 2>&1; then \
 	    echo "check-floorplan-bad: tests/cases/settings_bad.tcl passed, but must fail"; exit 1; \
 	fi
 	@grep '^FAIL' $(BUILD)/check_floorplan_bad.log
+	@$(MAKE) --no-print-directory check-floorplan-cases
 
 clean-pnr:
 	rm -rf $(PNR_DIR) $(TECH_DIR)
@@ -183,6 +184,7 @@ signoff_run = /usr/bin/time -v -o $(2)/signoff.time signoff run signoff/$(1).tom
 signoff: $(PNR_DIR)/7_eco.gds views eco-views eco-sources grade-views grade-sources
 	@status=0; \
 	$(MAKE) --no-print-directory eco-final || status=1; \
+	$(MAKE) --no-print-directory grade-final || status=1; \
 	( $(call signoff_run,smem,$(BUILD),$(SIGNOFF_JOBS)) ) & \
 	( $(call signoff_run,smem_eco1,$(ECO_DIR),$(SIGNOFF_JOBS)) ) & \
 	wait; \

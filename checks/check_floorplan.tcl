@@ -26,6 +26,17 @@ foreach variable {DEF FLOORPLAN_DEF SETTINGS CHAINS} {
 }
 source $::env(SETTINGS)
 
+# Settings that only a layout with more SRAM rows or mirrored placement sets
+if {![info exists sram_rows]} {
+    set sram_rows 1
+}
+if {![info exists sram_orientations]} {
+    set sram_orientations [lrepeat $sram_rows {MY R0 MY R0 MY R0 MY R0}]
+}
+if {![info exists keepout_pin_layers]} {
+    set keepout_pin_layers {M7}
+}
+
 # SETTINGS
 run settings {
     result routing_layers [expr {$min_routing_layer eq "M2" && $max_routing_layer eq "M7"}] \
@@ -160,21 +171,39 @@ run macros {
     set srams {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $sram_master} {
-            lappend srams [list [[$inst getBBox] xMin] $inst]
+            lappend srams [list [[$inst getBBox] yMin] [[$inst getBBox] xMin] $inst]
         }
     }
-    set srams [lmap pair [lsort -integer -index 0 $srams] {lindex $pair 1}]
     result sram_count [expr {[llength $srams] == $sram_count}] "[llength $srams] instances of $sram_master"
 
-    set orients [lmap inst $srams {$inst getOrient}]
-    result sram_orientation [expr {$orients eq {MY R0 MY R0 MY R0 MY R0}}] "west to east: $orients"
-
-    set boxes [lmap inst $srams {box_list [$inst getBBox]}]
-    set channels {}
-    for {set pair 0} {$pair < [llength $boxes] / 2} {incr pair} {
-        lappend channels [um [expr {[lindex $boxes [expr {2 * $pair + 1}] 0] - [lindex $boxes [expr {2 * $pair}] 2]}]]
+    # Rows from south to north, each from west to east
+    set rows [dict create]
+    foreach entry $srams {
+        dict lappend rows [lindex $entry 0] [lrange $entry 1 2]
     }
-    set channels_ok [expr {[llength $channels] == 4}]
+    set row_keys [lsort -integer [dict keys $rows]]
+    set row_srams [lmap key $row_keys {lmap pair [lsort -integer -index 0 [dict get $rows $key]] {lindex $pair 1}}]
+    set srams [concat {*}$row_srams]
+
+    set orients [lmap row $row_srams {lmap inst $row {$inst getOrient}}]
+    set expected [lrange $sram_orientations 0 [expr {[llength $row_srams] - 1}]]
+    result sram_orientation [expr {$orients eq $expected && [llength $row_srams] == $sram_rows}] \
+        "west to east[expr {$sram_rows > 1 ? ", south to north" : ""}]: [join $orients { / }]"
+
+    set channels {}
+    set channels_ok 1
+    foreach row $row_srams {
+        set boxes [lmap inst $row {box_list [$inst getBBox]}]
+        if {[llength $boxes] != $sram_count / $sram_rows} {
+            set channels_ok 0
+        }
+        for {set pair 0} {$pair < [llength $boxes] / 2} {incr pair} {
+            lappend channels [um [expr {[lindex $boxes [expr {2 * $pair + 1}] 0] - [lindex $boxes [expr {2 * $pair}] 2]}]]
+        }
+    }
+    if {[llength $channels] != $sram_count / 2} {
+        set channels_ok 0
+    }
     foreach channel $channels {
         if {$channel < 6.0 || $channel > 10.0} {
             set channels_ok 0
@@ -182,19 +211,62 @@ run macros {
     }
     result sram_channels $channels_ok "channels between pin edges [join [lmap c $channels {format %.2f $c}] /] um"
 
-    set rows [lsort -unique [lmap box $boxes {lindex $box 1}]]
+    # The rows' span is centred in the core. Two rows must not overlap and
+    # leave bands south, between and north of them.
+    set boxes [lmap inst $srams {box_list [$inst getBBox]}]
     set middle [expr {([lindex $core 1] + [lindex $core 3]) / 2.0}]
-    set centre [expr {[lindex $boxes 0 1] + ([lindex $boxes 0 3] - [lindex $boxes 0 1]) / 2.0}]
-    result sram_row [expr {[llength $rows] == 1 && abs($centre - $middle) < 2.2 * $dbu}] \
-        [format "one row, centre %.2f um against the core's %.2f um" [um $centre] [um $middle]]
+    set span_low [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set span_high [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    set centre [expr {($span_low + $span_high) / 2.0}]
+    if {$sram_rows == 1} {
+        result sram_row [expr {[llength $row_keys] == 1 && abs($centre - $middle) < 2.2 * $dbu}] \
+            [format "one row, centre %.2f um against the core's %.2f um" [um $centre] [um $middle]]
+    } else {
+        set bands [list [expr {[lindex $row_keys 0] - [lindex $core 1]}]]
+        for {set row 1} {$row < [llength $row_keys]} {incr row} {
+            set below [tcl::mathfunc::max {*}[lmap inst [lindex $row_srams [expr {$row - 1}]] {[$inst getBBox] yMax}]]
+            lappend bands [expr {[lindex $row_keys $row] - $below}]
+        }
+        lappend bands [expr {[lindex $core 3] - $span_high}]
+        set bands_ok [expr {[tcl::mathfunc::min {*}$bands] > 0}]
+        result sram_row [expr {[llength $row_keys] == $sram_rows && $bands_ok && abs($centre - $middle) < 2.2 * $dbu}] \
+            [format "%d rows, centre %.2f um against the core's %.2f um, bands %s um south to north" [llength $row_keys] \
+                [um $centre] [um $middle] [join [lmap band $bands {format %.2f [um $band]}] /]]
+    }
 
-    set west [um [expr {[lindex $boxes 0 0] - [lindex $core 0]}]]
-    set east [um [expr {[lindex $core 2] - [lindex $boxes end 2]}]]
-    result sram_row_ends [expr {$west >= 10.0 && $east >= 10.0}] [format "%.2f um clear west, %.2f um east" $west $east]
+    set ends {}
+    set ends_ok 1
+    foreach row $row_srams {
+        set west [um [expr {[[[lindex $row 0] getBBox] xMin] - [lindex $core 0]}]]
+        set east [um [expr {[lindex $core 2] - [[[lindex $row end] getBBox] xMax]}]]
+        if {$west < 10.0 || $east < 10.0} {
+            set ends_ok 0
+        }
+        lappend ends [format "%.2f/%.2f" $west $east]
+    }
+    result sram_row_ends $ends_ok \
+        [expr {[llength $ends] == 1 ? [format "%.2f um clear west, %.2f um east" {*}[split [lindex $ends 0] /]] : "west/east clear [join $ends {, }] um"}]
 
-    set hub [um [expr {[lindex $boxes 4 0] - [lindex $boxes 3 2]}]]
-    set hub_middle [um [expr {([lindex $boxes 4 0] + [lindex $boxes 3 2]) / 2.0 - ($die_x1 + $width / 2.0)}]]
-    result hub [expr {$hub > 20.0 && abs($hub_middle) < 5.0}] [format "hub %.2f um wide, %.2f um off the centre" $hub $hub_middle]
+    # The hub lies between the middle pairs of every row.
+    set hubs {}
+    set hub_ok 1
+    foreach row $row_srams {
+        set half [expr {[llength $row] / 2}]
+        if {$half == 0} {
+            set hub_ok 0
+            continue
+        }
+        set west_box [box_list [[lindex $row [expr {$half - 1}]] getBBox]]
+        set east_box [box_list [[lindex $row $half] getBBox]]
+        set hub [um [expr {[lindex $east_box 0] - [lindex $west_box 2]}]]
+        set hub_middle [um [expr {([lindex $east_box 0] + [lindex $west_box 2]) / 2.0 - ($die_x1 + $width / 2.0)}]]
+        if {!($hub > 20.0 && abs($hub_middle) < 5.0)} {
+            set hub_ok 0
+        }
+        lappend hubs [list $hub $hub_middle]
+    }
+    result hub $hub_ok [format "hub %s um wide, %s um off the centre" \
+        [join [lmap entry $hubs {format %.2f [lindex $entry 0]}] /] [join [lmap entry $hubs {format %.2f [lindex $entry 1]}] /]]
 
     set legal 1
     foreach inst $srams box $boxes {
@@ -280,20 +352,13 @@ proc port_side {bterm} {
 }
 
 run pins {
-    set rules {
-        {q0_* north west {M5 M7}}
-        {q1_* north east {M5 M7}}
-        {q2_* south west {M5 M7}}
-        {q3_* south east {M5 M7}}
-        {req_* west any {M4 M6}}
-        {cpw_* west any {M4 M6}}
-        {tst_* east any {M4 M6}}
-        {apb_* east any {M4 M6}}
-        {scan_* east any {M4 M6}}
-        {clk west any {M4 M6}}
-        {rst_n west any {M4 M6}}
-        {pclk east any {M4 M6}}
-        {presetn east any {M4 M6}}
+    set rules {}
+    foreach {pattern side half} {
+        q0_* north west  q1_* north east  q2_* south west  q3_* south east
+        req_* west any  cpw_* west any  tst_* east any  apb_* east any  scan_* east any
+        clk west any  rst_n west any  pclk east any  presetn east any
+    } {
+        lappend rules [list $pattern $side $half [expr {$side in {north south} ? $north_south_layers : $west_east_layers}]]
     }
     set wrong [dict create]
     set unplaced {}
@@ -390,13 +455,53 @@ run pins {
                     lappend over $name
                 }
             }
-            if {[overlaps $box $keepout] && [lindex $place 3] ne "M7"} {
+            if {[overlaps $box $keepout] && [lindex $place 3] ni $keepout_pin_layers} {
                 lappend keepout_low $name
             }
         }
     }
     result pins_off_macros [expr {$over eq {}}] "[llength $over] pins over a macro [lrange $over 0 2]"
-    result pins_over_keepout [expr {$keepout_low eq {}}] "[llength $keepout_low] pins below M7 over the keep-out [lrange $keepout_low 0 2]"
+    set allowed [expr {$keepout_pin_layers eq {} ? "on any layer" : "below [lindex [lsort $keepout_pin_layers] 0]"}]
+    result pins_over_keepout [expr {$keepout_low eq {}}] "[llength $keepout_low] pins $allowed over the keep-out [lrange $keepout_low 0 2]"
+
+    # MIRRORED PLACEMENT
+    # A block that the top may mirror has one pin layer on each axis, every
+    # pin on its own tracks and on the tracks of the die mirrored, and a die
+    # whose width and height end at the residue that this needs.
+    if {[info exists die_track_pitch]} {
+        set pitch [expr {round($die_track_pitch * $dbu)}]
+        set residue [expr {round($die_track_residue * $dbu)}]
+        result die_tracks [expr {$width % $pitch == $residue && $height % $pitch == $residue}] \
+            [format "die %.3f x %.3f um, %d and %d nm over a multiple of %d nm, %d needed" [um $width] [um $height] \
+                [expr {round(($width % $pitch) * 1000.0 / $dbu)}] [expr {round(($height % $pitch) * 1000.0 / $dbu)}] \
+                [expr {round($pitch * 1000.0 / $dbu)}] [expr {round($residue * 1000.0 / $dbu)}]]
+
+        set layers_ok [expr {[llength $north_south_layers] == 1 && [llength $west_east_layers] == 1}]
+        set off {}
+        set counted 0
+        dict for {name places} $sides {
+            foreach place $places {
+                lassign $place edge x y layer
+                set tech_layer [$tech findLayer $layer]
+                set grid [$block findTrackGrid $tech_layer]
+                if {$edge in {north south}} {
+                    lassign [$grid getGridPatternX 0] origin lines step
+                    set along $x
+                    set mirrored [expr {$die_x2 - ($x - $die_x1)}]
+                } else {
+                    lassign [$grid getGridPatternY 0] origin lines step
+                    set along $y
+                    set mirrored [expr {$die_y2 - ($y - $die_y1)}]
+                }
+                incr counted
+                if {($along - $origin) % $step != 0 || ($mirrored - $origin) % $step != 0} {
+                    lappend off $name
+                }
+            }
+        }
+        result mirror_pins [expr {$layers_ok && $off eq {} && $counted > 0}] \
+            "[expr {$counted - [llength $off]}] of $counted pins on track in the die and mirrored, north and south on [join $north_south_layers {, }], west and east on [join $west_east_layers {, }][expr {$off eq {} ? {} : ", off: [lrange $off 0 2]"}]"
+    }
 }
 
 # SCAN CHAINS

@@ -36,10 +36,16 @@ define expect_failure
 	echo "$(1): failed on the bad input, as it must"
 endef
 
+# SCAN CHAIN LISTS
+# Placement writes the chain list of its own stage, and the tree step the one
+# that every later stage keeps. A check pairs each layout with its stage's list.
+stage_chains = $(if $(filter 3_place,$(basename $(notdir $(1)))),$(dir $(1))3_place_scan_chains.txt,$(dir $(1))scan_chains.txt)
+FLOORPLAN_CHAINS ?= $(PNR_DIR)/3_place_scan_chains.txt
+
 # SCAN SHIFT
 # Every chain of the stitched netlist shifts a known pattern with scan_en high.
 SCAN_DIR ?= $(CHECKS_DIR)/scan
-SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+SCAN_CHAINS ?= $(call stage_chains,$(CHECK_DEF))
 # A sed script applied to the netlist before the run, for the bad case
 SCAN_EDIT ?=
 
@@ -164,6 +170,49 @@ check-feeds-bad:
 	sed -f tests/cases/feeds_one_spot.sed $(FEEDS_DEF) > $(CHECKS_DIR)/bad/feeds.def
 	$(call expect_failure,check-feeds,FEEDS_DEF=$(CHECKS_DIR)/bad/feeds.def)
 
+# FLOORPLAN CHECK BY ITEM
+# Each case edits the placed design or its chain list, and the floorplan
+# check must then fail on the item that the case is named after. The cases of
+# a block that the top may mirror run when its settings ask for that.
+FLOORPLAN_CASES_DIR ?= $(CHECKS_DIR)/bad/floorplan
+FLOORPLAN_SETTINGS ?= flow/settings.tcl
+FLOORPLAN_DEF_CASES ?= sram_orientation sram_row sram_row_ends
+FLOORPLAN_MIRROR_CASES ?= pin_sides pins_over_keepout die_tracks mirror_pins
+FLOORPLAN_CHAIN_CASES ?= chain_wiring
+floorplan_case_run = DEF=$(2) FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def SETTINGS=$(FLOORPLAN_SETTINGS) CHAINS=$(3) \
+    openroad -no_init -no_splash -exit checks/check_floorplan.tcl > $(FLOORPLAN_CASES_DIR)/$(1).log 2>&1
+
+# $(1) item, $(2) input, $(3) edited copy
+floorplan_case_edit = \
+    if [ -f tests/cases/floorplan_$(1).sed ]; then sed -f tests/cases/floorplan_$(1).sed $(2) > $(3); \
+    else awk -f tests/cases/floorplan_$(1).awk $(2) > $(3); fi
+
+check-floorplan-cases: $(PNR_DIR)/3_place.odb
+	@mkdir -p $(FLOORPLAN_CASES_DIR)
+	@mirrored=$$(echo 'source $(FLOORPLAN_SETTINGS); puts [info exists die_track_pitch]' | tclsh); \
+	cases="$(FLOORPLAN_DEF_CASES)"; [ "$$mirrored" = 1 ] && cases="$$cases $(FLOORPLAN_MIRROR_CASES)"; \
+	missed=0; \
+	for item in $$cases $(FLOORPLAN_CHAIN_CASES); do \
+	    def=$(PNR_DIR)/3_place.def; chains=$(FLOORPLAN_CHAINS); \
+	    case " $(FLOORPLAN_CHAIN_CASES) " in \
+	        *" $$item "*) $(call floorplan_case_edit,$$item,$(FLOORPLAN_CHAINS),$(FLOORPLAN_CASES_DIR)/$$item.txt); \
+	            chains=$(FLOORPLAN_CASES_DIR)/$$item.txt; edited=$$chains; original=$(FLOORPLAN_CHAINS) ;; \
+	        *) $(call floorplan_case_edit,$$item,$(PNR_DIR)/3_place.def,$(FLOORPLAN_CASES_DIR)/$$item.def); \
+	            def=$(FLOORPLAN_CASES_DIR)/$$item.def; edited=$$def; original=$(PNR_DIR)/3_place.def ;; \
+	    esac; \
+	    if cmp -s $$edited $$original; then echo "check-floorplan-cases: $$item: the case changed nothing"; missed=$$((missed + 1)); continue; fi; \
+	    $(call floorplan_case_run,$$item,$$def,$$chains); \
+	    if grep -q "^FAIL [a-z_]*: could not run\|^FAIL inputs\|^FAIL placed_design" $(FLOORPLAN_CASES_DIR)/$$item.log; then \
+	        echo "check-floorplan-cases: $$item: the check did not run"; missed=$$((missed + 1)); \
+	    elif grep "^FAIL $$item:" $(FLOORPLAN_CASES_DIR)/$$item.log; then \
+	        echo "check-floorplan-cases: $$item: failed on the bad input, as it must"; \
+	    else \
+	        echo "check-floorplan-cases: $$item: passed on the bad input, but must fail"; missed=$$((missed + 1)); \
+	    fi; \
+	done; \
+	echo "check-floorplan-cases: $$missed bad cases not caught"; \
+	[ $$missed -eq 0 ]
+
 # ALL
 CHECKS_OWN = check-scan check-reset check-reset-netlist check-clock check-vt check-grid check-feeds
 
@@ -181,6 +230,6 @@ check-own-bad:
 	echo "check-own-bad: $$failed bad cases not caught"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: check-scan check-scan-bad check-reset check-reset-netlist check-reset-bad check-clock check-clock-bad \
+.PHONY: check-floorplan-cases check-scan check-scan-bad check-reset check-reset-netlist check-reset-bad check-clock check-clock-bad \
     check-vt check-vt-bad check-grid-tracks check-upper-layers check-grid check-grid-bad check-feeds \
     check-feeds-bad check-own check-own-bad

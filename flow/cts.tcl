@@ -43,7 +43,8 @@ report_cts
 # SCAN CHAINS AGAIN
 # The chains are stitched again along the leaves of the tree, so that
 # neighbours in a chain share their leaf buffer. Buffers of the first
-# stitch are dropped with it.
+# stitch are dropped with it. Its list serves every later stage.
+set chain_list $pnr_dir/scan_chains.txt
 source flow/scan.tcl
 
 # PORT BUFFERS

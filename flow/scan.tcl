@@ -225,7 +225,11 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
 # Each SI takes the QN of the flop before it. SDFH has only QN, so every
 # stage of a chain inverts.
 # The chain list names flops as the netlist does, without the DEF's escapes.
-set chain_file [open $pnr_dir/scan_chains.txt w]
+# Placement keeps its own list, because the tree step stitches again.
+if {![info exists chain_list]} {
+    set chain_list $pnr_dir/3_place_scan_chains.txt
+}
+set chain_file [open $chain_list w]
 set index 0
 foreach chain $chains {
     lassign $chain clock members

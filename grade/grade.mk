@@ -38,7 +38,16 @@ grade-synth: $(GRADE_SRC)/patched
 grade-%: $(GRADE_SRC)/patched $(TECH_DIR)/asap7_7m.lef
 	@$(grade_make) $*
 
-.PHONY: grade-sources grade-synth
+# FINAL DEF
+# The flow keeps rebuilding the released layout of the grade byte for byte.
+GRADE_FINAL_SHA256 = c49859327e1627866c3ce6b2917ddc24df3cd32994cdb13bc3acf015bce950ad
+
+grade-final: grade-eco
+	@echo "$(GRADE_FINAL_SHA256)  $(GRADE_PNR_DIR)/7_eco.def" | sha256sum --check --quiet \
+	    || { echo "grade-final: $(GRADE_PNR_DIR)/7_eco.def is not the final DEF of release 1.3"; exit 1; }
+	@echo "grade-final: $(GRADE_PNR_DIR)/7_eco.def is the final DEF of release 1.3"
+
+.PHONY: grade-sources grade-synth grade-final
 
 # HAND-OFF VIEWS OF THE GRADE
 # The abstract and pin order must equal those of 1.1. The timing models are
