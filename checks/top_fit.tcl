@@ -9,14 +9,20 @@ set part $::env(TOP_FIT_PART)
 set out_dir $::env(TOP_FIT_DIR)
 file mkdir $out_dir
 set fit_corners {SS TT FF}
+set route_mode [expr {[info exists ::env(TOP_FIT_ROUTE)] && $::env(TOP_FIT_ROUTE) ne "" ? $::env(TOP_FIT_ROUTE) : "global"}]
+if {$route_mode ni {global detailed}} {
+    error "top_fit: TOP_FIT_ROUTE must be global or detailed"
+}
+set top_name [expr {[info exists ::env(TOP_FIT_TOP)] && $::env(TOP_FIT_TOP) ne "" ? $::env(TOP_FIT_TOP) : $design_top}]
 
 # SAMPLE
 # The handshake and the end bits of every interface, with the clock that
-# times them. Together they reach every edge of the block.
+# times them. Together they reach every edge of the block. A bit written
+# [last] is the highest of its bus, so the sample follows the row width.
 set sample {
-    req  clk  {req_valid req_ready req_row[0] req_row[87] req_quadrant[1] req_transpose}
+    req  clk  {req_valid req_ready req_row[0] req_row[last] req_quadrant[1] req_transpose}
     cpw  clk  {cpw_valid cpw_ready cpw_row[0] cpw_data[0] cpw_data[1023]}
-    tst  clk  {tst_valid tst_ready tst_row[87] tst_data[0] tst_data[1023]}
+    tst  clk  {tst_valid tst_ready tst_row[last] tst_data[0] tst_data[1023]}
     q0   clk  {q0_valid q0_ready q0_data[0] q0_data[1023]}
     q1   clk  {q1_valid q1_ready q1_data[0] q1_data[1023]}
     q2   clk  {q2_valid q2_ready q2_data[0] q2_data[1023]}
@@ -26,12 +32,71 @@ set sample {
     apb  pclk {presetn apb_psel apb_pwrite apb_paddr[0] apb_pwdata[0] apb_prdata[0] apb_prdata[31] apb_pready
                apb_pslverr scan_out[16]}
 }
+if {[info exists ::env(TOP_FIT_SAMPLE)] && [string trim $::env(TOP_FIT_SAMPLE)] ne ""} {
+    set sample $::env(TOP_FIT_SAMPLE)
+}
 set clock_ports {clk pclk}
+
+proc resolve_sample {names} {
+    set last [dict create]
+    foreach name $names {
+        if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base index]} {
+            if {![dict exists $last $base] || $index > [dict get $last $base]} {
+                dict set last $base $index
+            }
+        }
+    }
+    set resolved {}
+    foreach {interface clock ports} $::sample {
+        set ports [lmap port $ports {
+            if {[regexp {^(.*)\[last\]$} $port -> base] && [dict exists $last $base]} {
+                set port "$base\[[dict get $last $base]\]"
+            }
+            set port
+        }]
+        lappend resolved $interface $clock $ports
+    }
+    set ::sample $resolved
+}
 
 set failures {}
 proc fail {message} {
     lappend ::failures $message
     puts "FAIL $message"
+}
+
+# Whether the routed wires of a net touch every pin of it
+proc wire_reaches {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set boxes {}
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+            set box [[odb::dbWirePathShape_shape_get $shape] getBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set pins [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+    foreach pin $pins {
+        set touched 0
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            if {$x1 <= [$pin xMax] && [$pin xMin] <= $x2 && $y1 <= [$pin yMax] && [$pin yMin] <= $y2} {
+                set touched 1
+                break
+            }
+        }
+        if {!$touched} {
+            return 0
+        }
+    }
+    return 1
 }
 
 proc read_arcs {path} {
@@ -113,7 +178,8 @@ switch $part {
             }
         }
         read_db $::env(VIEWS_SOURCE).odb
-        read_sdc constraints/smem_views.sdc
+        read_sdc $::env(TOP_FIT_SDC)
+        resolve_sample [lmap port [get_ports *] {get_full_name $port}]
         set_propagated_clock [all_clocks]
         port_constraints
         foreach corner $fit_corners {
@@ -125,6 +191,7 @@ switch $part {
         # TOP OUTLINE
         set_thread_count $::env(TOP_FIT_THREADS)
         set orient $::env(TOP_FIT_ORIENT)
+        file delete $out_dir/top_$orient.tsv $out_dir/top_$orient.failed
         set views_dir $::env(VIEWS_DIR)
         set tech_dir $::env(TECH_DIR)
         define_corners {*}$fit_corners
@@ -134,15 +201,15 @@ switch $part {
         }
         read_lef $::env(TOP_FIT_LEF)
         foreach corner $fit_corners {
-            read_liberty -corner $corner $views_dir/smem_$corner.lib
+            read_liberty -corner $corner $views_dir/${top_name}_$corner.lib
         }
 
-        set master [[ord::get_db] findMaster $design_top]
+        set master [[ord::get_db] findMaster $top_name]
         if {$master eq "NULL"} {
-            error "top_fit: the abstract defines no $design_top"
+            error "top_fit: the abstract defines no $top_name"
         }
         set pin_count [llength [$master getMTerms]]
-        puts "top_fit: abstract of $design_top with $pin_count pins"
+        puts "top_fit: abstract of $top_name with $pin_count pins"
         if {$pin_count == 0} {
             fail "the abstract has no pins"
         }
@@ -150,19 +217,20 @@ switch $part {
             if {[$mterm getSigType] in {POWER GROUND}} continue
             $mterm getName
         }]]
+        resolve_sample $lef_pins
 
         set channel [open $out_dir/top_$orient.v w]
-        puts $channel "module ${design_top}_top ();\n  $design_top u_block ();\nendmodule"
+        puts $channel "module ${top_name}_top ();\n  $top_name u_block ();\nendmodule"
         close $channel
         read_verilog $out_dir/top_$orient.v
-        link_design ${design_top}_top
+        link_design ${top_name}_top
 
         # MODELS OF EVERY CORNER
         # A model that lacks an arc would borrow it from the model read first,
         # so each corner's library is searched on its own. An input needs a
         # setup and a hold check from its clock, an output an arc from it.
         foreach corner $fit_corners {
-            set lib_cell [get_lib_cells smem_$corner/$design_top]
+            set lib_cell [get_lib_cells ${top_name}_$corner/$top_name]
             set lib_pins [lsort [lmap pin [get_lib_pins -of_objects $lib_cell] {get_property $pin name}]]
             if {$lib_pins ne $lef_pins} {
                 set missing {}
@@ -196,9 +264,8 @@ switch $part {
             }
         }
 
-        # The margin is a whole number of sites, rows and track pitches. The
-        # block goes exactly there, because mirrored it cannot have its M4 and
-        # M6 pins on tracks at once; global routing does not need them there.
+        # The margin is a whole number of sites, rows and track pitches, and
+        # the block goes exactly there in every orientation.
         set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
         set margin 8.64
         set top_width [expr {double([$master getWidth]) / $dbu + 2 * $margin}]
@@ -212,9 +279,104 @@ switch $part {
         set inst [$block findInst u_block]
         $inst setPlacementStatus FIRM
         set box [$inst getBBox]
-        puts [format "top_fit: %s placed %s at %.3f %.3f to %.3f %.3f in a %.3f x %.3f outline" $design_top $orient \
+        puts [format "top_fit: %s placed %s at %.3f %.3f to %.3f %.3f in a %.3f x %.3f outline" $top_name $orient \
             [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
             [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}] $top_width $top_height]
+
+        # TRACKS
+        # Every signal pin of the abstract is held to the top's tracks of its
+        # layer. The shift of the block that would bring each pin layer onto
+        # its tracks is given too, so an orientation that no placement can
+        # serve shows as such.
+        set residues [dict create]
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+            set grid [$block findTrackGrid $layer]
+            set pin_box [$iterm getBBox]
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                lassign [$grid getGridPatternY 0] origin lines step
+                set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+                set axis y
+            } else {
+                lassign [$grid getGridPatternX 0] origin lines step
+                set centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+                set axis x
+            }
+            dict incr residues [list $axis [$layer getName] $step [expr {($centre - $origin) % $step}]]
+        }
+        set nm [expr {1000.0 / $dbu}]
+        set off_track 0
+        foreach axis {x y} {
+            set needs {}
+            foreach layer [lsort -unique [lmap key [dict keys $residues] {expr {[lindex $key 0] eq $axis ? [lindex $key 1] : [continue]}}]] {
+                set total 0
+                set on 0
+                set shifts {}
+                dict for {key count} $residues {
+                    lassign $key key_axis name pitch residue
+                    if {$name ne $layer} {
+                        continue
+                    }
+                    set step $pitch
+                    incr total $count
+                    if {$residue == 0} {
+                        incr on $count
+                    }
+                    lappend shifts [expr {($step - $residue) % $step}]
+                }
+                incr off_track [expr {$total - $on}]
+                set shifts [lsort -unique -integer $shifts]
+                if {[llength $shifts] == 1} {
+                    lappend needs [list $layer $step [lindex $shifts 0]]
+                    set remedy [format "a shift of %g nm in %s (mod %g nm) puts all on track" \
+                        [expr {[lindex $shifts 0] * $nm}] $axis [expr {$step * $nm}]]
+                } else {
+                    lappend needs [list $layer $step {}]
+                    set remedy "no single shift puts all on track"
+                }
+                puts [format "top_fit: %s %s pins: %d of %d on the top's tracks, %s" $orient $layer $on $total $remedy]
+            }
+            if {[llength $needs] > 1} {
+                set period 1
+                foreach need $needs {
+                    set step [lindex $need 1]
+                    set a $period
+                    set b $step
+                    while {$b != 0} {
+                        lassign [list $b [expr {$a % $b}]] a b
+                    }
+                    set period [expr {$period / $a * $step}]
+                }
+                set common {}
+                if {[lsearch -exact [lmap need $needs {lindex $need 2}] {}] < 0} {
+                    for {set shift 0} {$shift < $period && $common eq {}} {incr shift} {
+                        set fits 1
+                        foreach need $needs {
+                            lassign $need layer step wanted
+                            if {$shift % $step != $wanted} {
+                                set fits 0
+                            }
+                        }
+                        if {$fits} {
+                            set common $shift
+                        }
+                    }
+                }
+                set names [join [lmap need $needs {lindex $need 0}] " and "]
+                if {$common eq {}} {
+                    puts "top_fit: $orient no shift in $axis puts the $names pins on track together"
+                } else {
+                    puts [format "top_fit: %s a shift of %g nm in %s puts the %s pins on track together" $orient [expr {$common * $nm}] $axis $names]
+                }
+            }
+        }
+        if {$route_mode eq "detailed" && $off_track > 0} {
+            fail "$off_track signal pins off the top's tracks in $orient"
+        }
 
         # PORTS
         # Each sampled pin gets a port of the same name on the outline
@@ -277,6 +439,37 @@ switch $part {
         }
         puts "top_fit: [expr {[llength $sample_nets] - [llength $unreached]}] of [llength $sample_nets] sampled pins reached by global route"
 
+        # DETAILED ROUTE
+        # A sampled net is clean when its wires touch both its pins and the
+        # router leaves no violation.
+        if {$route_mode eq "detailed" && $unreached eq {}} {
+            set drc_file $out_dir/route_$orient.drc
+            file delete $drc_file
+            if {[catch {detailed_route -output_drc $drc_file -verbose 0} message]} {
+                fail "detailed route in $orient stopped: $message"
+            } else {
+                set violations 0
+                if {[file exists $drc_file]} {
+                    set channel [open $drc_file r]
+                    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+                    close $channel
+                }
+                set open {}
+                foreach net $sample_nets {
+                    if {![wire_reaches $net]} {
+                        lappend open [$net getName]
+                    }
+                }
+                puts "top_fit: $orient detailed route, [expr {[llength $sample_nets] - [llength $open]}] of [llength $sample_nets] sampled nets connected, $violations violations"
+                if {$violations > 0} {
+                    fail "$violations routing violations in $orient, see $drc_file"
+                }
+                if {$open ne {}} {
+                    fail "[llength $open] sampled nets open in $orient after detailed route, first [lrange $open 0 4]"
+                }
+            }
+        }
+
         # TIMING
         estimate_parasitics -global_routing
         create_clock -name clk -period 937 [get_ports clk]
@@ -306,9 +499,23 @@ switch $part {
             fail "no arcs of the block alone in $out_dir/block.tsv"
         }
         set top_arcs [dict create]
+        set timed {}
         foreach orient $orients {
-            dict set top_arcs $orient [read_arcs $out_dir/top_$orient.tsv]
+            set arcs [read_arcs $out_dir/top_$orient.tsv]
+            if {[dict size $arcs] == 0} {
+                set cause "its part failed"
+                if {[file exists $out_dir/top_$orient.failed]} {
+                    set channel [open $out_dir/top_$orient.failed r]
+                    set cause [gets $channel]
+                    close $channel
+                }
+                fail "no arcs at the top in $orient: $cause"
+                continue
+            }
+            dict set top_arcs $orient $arcs
+            lappend timed $orient
         }
+        set orients $timed
 
         set rows [dict create]
         set largest 0.0
@@ -393,6 +600,11 @@ switch $part {
 }
 
 if {[llength $failures] > 0} {
+    if {$part eq "top"} {
+        set channel [open $out_dir/top_$orient.failed w]
+        puts $channel [join $failures \n]
+        close $channel
+    }
     if {$part ne "compare"} {
         puts "CHECK top_fit FAIL [llength $failures] faults in the $part part, first: [lindex $failures 0]"
     }

@@ -21,8 +21,10 @@ View                                Contents
 The technology files are made by ``flow/tech.tcl``, which derives them from the
 installed ASAP7 platform without M8, M9 and their vias. That script is part of
 the hand-off, since the top must use the same stack. ``make check-top`` places
-the abstract in an empty top in R0 and MX, routes a sample of pins on every
-edge, and times the port arcs against the block's own timing.
+the abstract in an empty top in each orientation of ``TOP_FIT_ORIENTS`` (R0 and
+MX by default), routes a sample of pins on every edge, and times the port arcs
+against the block's own timing. With ``TOP_FIT_ROUTE=detailed`` it also routes
+the sample in detail and requires every signal pin on the top's tracks.
 
 Release 1.2
 -----------
@@ -107,13 +109,30 @@ Outline and pins
   pin centres, from the west end of the north and south edges and from the
   south end of the west and east edges, with the block in R0. Pins follow bit
   order along each edge.
-- Place the block in R0 or R180 at a multiple of 0.192 um, where every pin
-  lands on the top's tracks. In MX or MY the pins of one of the two layers on
-  the mirrored edges fall between tracks, because the M4 and M6 tracks (and
-  the M5 and M7 tracks) start at offsets that differ by half their common
-  step. ``make check-top`` reaches sample pins by global route in MX too, but
-  detailed routing to the off-track pins is not clean, so a mirrored block
-  needs its own pin placement.
+- Place the block in R0, with its lower left corner at a multiple of
+  0.192 um in x and y, where every signal pin lands on the top's tracks. No
+  other orientation has such a place. Mirrored in y (MX or R180), the M4 pins
+  need that corner at 42 nm modulo 48 nm and the M6 pins at 18 nm modulo
+  64 nm, and no y meets both, because the two residues differ modulo 16 nm.
+  Mirrored in x (MY or R180), the M5 pins need 36 nm modulo 48 nm and the M7
+  pins 28 nm modulo 64 nm, with the same result. A mirrored block would need
+  a pin placement of its own.
+- ``make check-top TOP_FIT_ORIENTS="R0 MX MY R180" TOP_FIT_ROUTE=detailed``
+  on the released abstract, with the block's corner at (8.640, 8.640) um in
+  each orientation, gives:
+
+  ===========  ======  =====  ======  ======  =============================================
+  Orientation  M4      M6     M5      M7      Detailed route of the 47 sampled nets
+  ===========  ======  =====  ======  ======  =============================================
+  R0           1633    808    2676    1428    clean, 0 violations
+  MX           0       0      2676    1428    stopped, 31 west and east pins without access
+  MY           1633    808    0       0       stopped, 16 north and south pins without access
+  R180         0       0      0       0       stopped, 47 pins without access
+  ===========  ======  =====  ======  ======  =============================================
+
+  The layer columns count the signal pins on the top's tracks, out of 1633 on
+  M4, 808 on M6, 2676 on M5 and 1428 on M7. Global routing reaches all 47
+  sampled pins in every orientation, since it does not need them on track.
 
 Clocks
 ------
@@ -227,7 +246,7 @@ Not checked
   macro's typical-only view, taken 10% early and late, and are estimates.
 - Flat timing of a top with the block's netlist and SPEF was run only in the
   small test of ``make check-top``, not in a real compute unit.
-- Detailed routing to a mirrored block (MX or MY) does not come out clean in
+- A block mirrored in any way (MX, MY or R180) cannot be routed in detail in
   that test, as said above.
 - IR drop is static, with the SRAM power assumed. No dynamic drop or
   electromigration was checked.

@@ -9,6 +9,7 @@ VIEWS_THREADS ?= 4
 VIEWS_CORNERS = SS TT FF
 VIEWS_MODES = func shift
 VIEWS_COMMITTED = views
+VIEWS_NAME ?= $(DESIGN_TOP)
 VIEWS_MODEL_SDC ?= constraints/smem_views.sdc
 VIEWS_SDC_func ?= constraints/smem_func.sdc
 VIEWS_SDC_shift ?= constraints/smem_shift.sdc
@@ -19,11 +20,11 @@ VIEWS_INPUTS = flow/views.tcl flow/views_liberty.tcl flow/views_sdc.tcl flow/set
     flow/settings_backend.tcl $(VIEWS_MODEL_SDC) constraints/smem_views_common.sdc $(foreach mode,$(VIEWS_MODES),$(VIEWS_SDC_$(mode))) \
     $(wildcard constraints/*.tcl) /opt/signoff/sdc.tcl $(addprefix $(views_database),.odb .spef .gds) \
     $(addprefix $(VIEWS_TECH)/,$(views_tech_files))
-VIEWS_OUTPUTS = $(addprefix $(VIEWS_DIR)/,smem.lef smem.pins smem.v smem_supply.v README.rst smem.gds \
-    $(foreach corner,$(VIEWS_CORNERS),smem_$(corner).lib smem_$(corner).spef) \
-    $(foreach mode,$(VIEWS_MODES),smem_$(mode).sdc) $(addprefix tech/,$(views_tech_files)))
+VIEWS_OUTPUTS = $(addprefix $(VIEWS_DIR)/$(VIEWS_NAME),.lef .pins .v _supply.v .gds \
+    $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEWS_MODES),_$(mode).sdc)) \
+    $(addprefix $(VIEWS_DIR)/,README.rst $(addprefix tech/,$(views_tech_files)))
 # Copies that are committed and must equal a new build
-VIEWS_KEPT = smem.lef smem.pins $(foreach corner,$(VIEWS_CORNERS),smem_$(corner).lib)
+VIEWS_KEPT = $(VIEWS_NAME).lef $(VIEWS_NAME).pins $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner).lib)
 
 # $(1) log name, $(2) script, $(3) further variables
 define views_session
@@ -44,30 +45,30 @@ $(VIEWS_DIR)/inputs.sha256: always-check
 	$(call hash_inputs,$(VIEWS_INPUTS))
 
 # ABSTRACT, PIN ORDER, NETLISTS
-$(VIEWS_DIR)/smem.lef: $(VIEWS_DIR)/inputs.sha256
+$(VIEWS_DIR)/$(VIEWS_NAME).lef: $(VIEWS_DIR)/inputs.sha256
 	$(call views_session,abstract,flow/views.tcl)
 
-$(VIEWS_DIR)/smem.pins $(VIEWS_DIR)/smem.v $(VIEWS_DIR)/smem_supply.v $(VIEWS_DIR)/README.rst: $(VIEWS_DIR)/smem.lef
+$(addprefix $(VIEWS_DIR)/$(VIEWS_NAME),.pins .v _supply.v) $(VIEWS_DIR)/README.rst: $(VIEWS_DIR)/$(VIEWS_NAME).lef
 	@test -f $@
 
 # TIMING MODELS
-$(VIEWS_DIR)/smem_%.lib: $(VIEWS_DIR)/inputs.sha256
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(VIEWS_DIR)/inputs.sha256
 	$(call views_session,liberty_$*,flow/views_liberty.tcl,VIEWS_CORNER=$* VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC))
 
 # CONSTRAINTS OF EACH MODE
-$(VIEWS_DIR)/smem_%.sdc: $(VIEWS_DIR)/inputs.sha256
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc: $(VIEWS_DIR)/inputs.sha256
 	$(call views_session,constraints_$*,flow/views_sdc.tcl,VIEWS_MODE=$* VIEWS_MODE_SDC=$(VIEWS_SDC_$*))
 
 # COPIES
 # The three corners share one extraction, so the SPEF is copied once and linked.
-$(VIEWS_DIR)/smem.gds: $(VIEWS_DIR)/inputs.sha256
+$(VIEWS_DIR)/$(VIEWS_NAME).gds: $(VIEWS_DIR)/inputs.sha256
 	cp $(views_database).gds $@
 
-$(VIEWS_DIR)/smem_$(firstword $(VIEWS_CORNERS)).spef: $(VIEWS_DIR)/inputs.sha256
+$(VIEWS_DIR)/$(VIEWS_NAME)_$(firstword $(VIEWS_CORNERS)).spef: $(VIEWS_DIR)/inputs.sha256
 	cp $(views_database).spef $@
 
-$(foreach corner,$(wordlist 2,$(words $(VIEWS_CORNERS)),$(VIEWS_CORNERS)),$(VIEWS_DIR)/smem_$(corner).spef): \
-    $(VIEWS_DIR)/smem_$(firstword $(VIEWS_CORNERS)).spef
+$(foreach corner,$(wordlist 2,$(words $(VIEWS_CORNERS)),$(VIEWS_CORNERS)),$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).spef): \
+    $(VIEWS_DIR)/$(VIEWS_NAME)_$(firstword $(VIEWS_CORNERS)).spef
 	ln -f $< $@
 
 $(VIEWS_DIR)/tech/%: $(VIEWS_DIR)/inputs.sha256
@@ -97,33 +98,50 @@ check-views-repeat: views
 .PHONY: views views-update check-views-repeat
 
 # TOP FIT
-# The abstract and the models of the block are placed in an empty top, in R0
-# and in MX. Sampled pins of every edge must be reached by global route, and
-# their port arcs at each corner must lie within the tolerance (ps) of the
-# block's own timing.
+# The abstract and the models of the block are placed in an empty top, in
+# every orientation of TOP_FIT_ORIENTS. Sampled pins of every edge must be
+# reached by global route, or with TOP_FIT_ROUTE=detailed also by detailed
+# route with every signal pin on the top's tracks, and their port arcs at
+# each corner must lie within the tolerance (ps) of the block's own timing.
+# TOP_FIT_SAMPLE can replace the script's sample of ports, as a Tcl list of
+# interface, clock and ports.
 TOP_FIT_DIR ?= $(CHECKS_DIR)/top_fit
-TOP_FIT_LEF ?= $(VIEWS_DIR)/smem.lef
-TOP_FIT_ORIENTS = R0 MX
+TOP_FIT_TOP ?= $(DESIGN_TOP)
+TOP_FIT_LEF ?= $(VIEWS_DIR)/$(TOP_FIT_TOP).lef
+TOP_FIT_SDC ?= $(VIEWS_MODEL_SDC)
+TOP_FIT_ORIENTS ?= R0 MX
+TOP_FIT_ROUTE ?= global
+TOP_FIT_SAMPLE ?=
 TOP_FIT_TOLERANCE ?= 10
 top_fit_run = TOP_FIT_DIR=$(TOP_FIT_DIR) TOP_FIT_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) \
-    VIEWS_SOURCE=$(views_database) TECH_DIR=$(VIEWS_DIR)/tech TOP_FIT_LEF=$(TOP_FIT_LEF)
+    VIEWS_SOURCE=$(views_database) TECH_DIR=$(VIEWS_DIR)/tech TOP_FIT_LEF=$(TOP_FIT_LEF) TOP_FIT_TOP=$(TOP_FIT_TOP) \
+    TOP_FIT_SDC=$(TOP_FIT_SDC) TOP_FIT_ROUTE=$(TOP_FIT_ROUTE) TOP_FIT_SAMPLE='$(TOP_FIT_SAMPLE)'
 
 check-top: PNR_THREADS = $(VIEWS_THREADS)
 check-top: $(VIEWS_OUTPUTS)
 	@$(run_check) top_fit $(TOP_FIT_DIR)/top_fit.log " \
+	    status=0; \
 	    $(foreach orient,$(TOP_FIT_ORIENTS),TOP_FIT_PART=top TOP_FIT_ORIENT=$(orient) $(top_fit_run) \
-	        $(PNR_RUN) checks/top_fit.tcl &&) \
-	    TOP_FIT_PART=block $(top_fit_run) $(PNR_RUN) checks/top_fit.tcl && \
+	        $(PNR_RUN) checks/top_fit.tcl || status=1;) \
+	    TOP_FIT_PART=block $(top_fit_run) $(PNR_RUN) checks/top_fit.tcl || status=1; \
 	    TOP_FIT_PART=compare TOP_FIT_ORIENTS='$(TOP_FIT_ORIENTS)' TOP_FIT_TOLERANCE=$(TOP_FIT_TOLERANCE) \
-	        $(top_fit_run) tclsh checks/top_fit.tcl"
+	        $(top_fit_run) tclsh checks/top_fit.tcl || status=1; \
+	    exit \$$status"
 	@cat $(TOP_FIT_DIR)/summary.txt
 
-# An abstract that lost one sampled pin must fail the check.
+# An abstract that lost one sampled pin must fail the check, and under
+# detailed routing so must one whose sampled pin lies half a track off.
 TOP_FIT_BAD_PIN = q1_ready
+TOP_FIT_OFF_TRACK_PIN = req_valid
 
 check-top-bad: $(VIEWS_OUTPUTS)
 	@mkdir -p $(CHECKS_DIR)/bad
-	sed '/^  PIN $(TOP_FIT_BAD_PIN)$$/,/^  END $(TOP_FIT_BAD_PIN)$$/d' $(VIEWS_DIR)/smem.lef > $(CHECKS_DIR)/bad/top_fit.lef
+	sed '/^  PIN $(TOP_FIT_BAD_PIN)$$/,/^  END $(TOP_FIT_BAD_PIN)$$/d' $(TOP_FIT_LEF) > $(CHECKS_DIR)/bad/top_fit.lef
 	$(call expect_failure,check-top,TOP_FIT_DIR=$(CHECKS_DIR)/bad/top_fit TOP_FIT_LEF=$(CHECKS_DIR)/bad/top_fit.lef)
+ifeq ($(TOP_FIT_ROUTE),detailed)
+	awk -v pin=$(TOP_FIT_OFF_TRACK_PIN) -f tests/cases/top_fit_off_track.awk $(TOP_FIT_LEF) > $(CHECKS_DIR)/bad/top_fit_off_track.lef
+	$(call expect_failure,check-top,TOP_FIT_DIR=$(CHECKS_DIR)/bad/top_fit_off_track \
+	    TOP_FIT_LEF=$(CHECKS_DIR)/bad/top_fit_off_track.lef TOP_FIT_ORIENTS=R0)
+endif
 
 .PHONY: check-top check-top-bad
