@@ -134,7 +134,7 @@ foreach pin $signal_pins {
     lassign $pin rank offset name edge bterm box
     lappend lines [format "%s %s %s %s" $edge [[$box getTechLayer] getName] [um $offset] $name]
 }
-write_text $views_dir/smem.pins "[join $lines \n]\n"
+write_text $views_dir/$design_top.pins "[join $lines \n]\n"
 
 # OBSTRUCTIONS
 # The obstructions carry their layer's least width as design-rule width, so
@@ -251,7 +251,7 @@ dict for {name rects} $obstructions {
     }
 }
 lappend lines {  END} "END $design_top" {} {END LIBRARY}
-write_text $views_dir/smem.lef "[join $lines \n]\n"
+write_text $views_dir/$design_top.lef "[join $lines \n]\n"
 
 set rect_counts {}
 dict for {name rects} $obstructions {
@@ -260,17 +260,28 @@ dict for {name rects} $obstructions {
 puts "views: [llength $signal_pins] signal pins, [llength $supply_pins] supply pins, obstruction rectangles [join $rect_counts {, }]"
 
 # NETLISTS
-write_verilog -remove_cells $netlist_removed_cells $views_dir/smem.v
-write_verilog -include_pwr_gnd $views_dir/smem_supply.v
+write_verilog -remove_cells $netlist_removed_cells $views_dir/$design_top.v
+write_verilog -include_pwr_gnd $views_dir/${design_top}_supply.v
 
 # README
 set die_text "[um $die_width] x [um $die_height] um"
+set title_rule [string repeat = [string length "$design_top views"]]
+set placement_text "Placed in R0 at a multiple of 0.192 um, every pin lands on the top's tracks. Mirrored
+(MX or MY), the pins of one of the two layers on the mirrored edges fall between tracks,
+because the M4 and M6 tracks (and the M5 and M7 tracks) start at offsets that differ by
+half their common step."
+if {[info exists die_track_pitch]} {
+    set placement_text "The west and east pins are on M4 alone and the north and south pins on M5 alone,
+and the die's width and height are each [expr {round($die_track_residue * 1000)}] nm more than a multiple of
+[expr {round($die_track_pitch * 1000)}] nm. Placed in R0, MX, MY or R180 with its lower left corner at a
+multiple of 0.192 um, every pin lands on the top's tracks."
+}
 set signal_count [llength $signal_pins]
 set database [file tail $source]
-set readme [subst -nocommands {smem views
-==========
+set readme [subst -nocommands {$design_top views
+$title_rule
 
-These files hand the routed ``smem`` block ($die_text, $signal_count signal pins, supply
+These files hand the routed ``$design_top`` block ($die_text, $signal_count signal pins, supply
 pins VDD and VSS on M7) to the compute-unit top. ``make views`` writes them from the
 flow's final database ($database), and they come out the same each time from the same
 database.
@@ -278,14 +289,14 @@ database.
 ================================  ==========================================================
 File                              Contents
 ================================  ==========================================================
-``smem.gds``                      Layout merged with the cells, on the seven-layer map
-``smem.lef``                      Abstract on the seven-layer technology
-``smem.pins``                     Pin order: edge, layer, offset in um, name
-``smem_SS.lib`` and TT, FF        Timing model of the functional mode at each corner
-``smem.v``                        Netlist without supply pins, taps and fillers
-``smem_supply.v``                 Netlist with supply pins and every cell
-``smem_SS.spef`` and TT, FF       Parasitics of the routed block
-``smem_func.sdc``, ``_shift``     Constraints of each mode as sign-off reads them
+``${design_top}.gds``                      Layout merged with the cells, on the seven-layer map
+``${design_top}.lef``                      Abstract on the seven-layer technology
+``${design_top}.pins``                     Pin order: edge, layer, offset in um, name
+``${design_top}_SS.lib`` and TT, FF        Timing model of the functional mode at each corner
+``${design_top}.v``                        Netlist without supply pins, taps and fillers
+``${design_top}_supply.v``                 Netlist with supply pins and every cell
+``${design_top}_SS.spef`` and TT, FF       Parasitics of the routed block
+``${design_top}_func.sdc``, ``_shift``     Constraints of each mode as sign-off reads them
 ``tech/``                         Seven-layer technology, made by ``flow/tech.tcl``
 ================================  ==========================================================
 
@@ -293,7 +304,7 @@ Abstract and pins
 -----------------
 
 Every signal pin lies on the die edge at its drawn layer and position, listed in the
-order of ``smem.pins``, whose offsets run from the west end of the north and south edges
+order of ``${design_top}.pins``, whose offsets run from the west end of the north and south edges
 and from the south end of the west and east edges (block in R0). The supply pins are the
 grid's M7 feed points. Each routing layer is closed over the die, less an opening one
 spacing wider and deeper than each signal pin and less the monitor keep-out in the
@@ -302,16 +313,13 @@ keep-out, so those layers stay closed there. The obstructions carry the least wi
 their layer as design-rule width, which holds because no wide metal of the block comes
 nearer the die edge than 0.3 um.
 
-Placed in R0 at a multiple of 0.192 um, every pin lands on the top's tracks. Mirrored
-(MX or MY), the pins of one of the two layers on the mirrored edges fall between tracks,
-because the M4 and M6 tracks (and the M5 and M7 tracks) start at offsets that differ by
-half their common step.
+$placement_text
 
 Timing models
 -------------
 
 Each model is written in a session with only its corner's libraries loaded, from the
-routed parasitics and ``constraints/smem_views.sdc``. That file has no driving cells,
+routed parasitics and ``constraints/${design_top}_views.sdc``. That file has no driving cells,
 port budgets or clock uncertainty. The setup and hold checks of the models hold the
 block's derates, while the clock-to-output arcs are written underated: the top must time
 them under the block's derates (0.95 early, 1.05 late), as it does its own cells. The

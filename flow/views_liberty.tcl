@@ -21,8 +21,8 @@ read_spef $source.spef
 report_checks -path_delay min_max -format end -group_path_count 1
 
 # MODEL
-set model $views_dir/smem_$corner.lib
-write_timing_model -library_name smem_$corner -cell_name $design_top $model
+set model $views_dir/${design_top}_$corner.lib
+write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $model
 
 # The writer's own first line gives way to the stamp of the views.
 set channel [open $model r]

@@ -27,7 +27,7 @@ read_sdc $::env(VIEWS_MODE_SDC)
 set_propagated_clock [all_clocks]
 report_checks -path_delay min_max -format end -group_path_count 1
 
-set constraints $views_dir/smem_$mode.sdc
+set constraints $views_dir/${design_top}_$mode.sdc
 write_sdc -no_timestamp -digits 4 $constraints
 
 # The writer's stamp and list of libraries give way to the stamp of the views,
