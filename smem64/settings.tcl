@@ -15,3 +15,4 @@ set west_east_layers {M4}
 set m5_pin_stride 1
 set m4_pin_stride 1
 set first_layer_share 1.0
+set keepout_pin_layers {}            ;# no pin over the keep-out on any layer

@@ -59,3 +59,37 @@ smem64-check-own-bad: smem64-eco
 	@$(smem64_checks_make) check-own-bad
 
 .PHONY: smem64-check-own smem64-check-own-bad
+
+# HAND-OFF VIEWS
+# The derivative has an abstract and pin order of its own, committed with its
+# timing models in views/smem64. The top may place it in any of the four
+# orientations, so the top-fit check routes to its pins in each.
+SMEM64_VIEWS_DIR = $(SMEM64_BUILD)/views
+smem64_views_make = $(smem64_make) VIEWS_SOURCE=$(SMEM64_PNR_DIR) VIEWS_DIR=$(SMEM64_VIEWS_DIR) \
+    VIEWS_COMMITTED=views/smem64 VIEWS_MODEL_SDC=constraints/smem64_views.sdc VIEWS_SDC_func=$(SMEM64_SDC) \
+    VIEWS_SDC_shift=constraints/smem64_shift.sdc CHECKS_DIR=$(SMEM64_BUILD)/checks
+
+smem64-views: smem64-eco
+	@$(smem64_views_make) views
+
+smem64-views-update: smem64-views
+	@$(smem64_views_make) views-update
+
+smem64-check-top: smem64-views
+	@$(smem64_views_make) check-top TOP_FIT_ORIENTS="R0 MX MY R180" TOP_FIT_ROUTE=detailed
+
+smem64-check-top-bad: smem64-views
+	@$(smem64_views_make) check-top-bad TOP_FIT_ORIENTS="R0 MX MY R180" TOP_FIT_ROUTE=detailed
+
+.PHONY: smem64-views smem64-views-update smem64-check-top smem64-check-top-bad
+
+# SIGN-OFF
+# Time and peak memory go to the derivative's build folder.
+SMEM64_SIGNOFF_JOBS ?= 5
+
+smem64-signoff: smem64-views smem64-sources
+	@/usr/bin/time -v -o $(SMEM64_BUILD)/signoff.time signoff run signoff/$(SMEM64_NAME).toml -j $(SMEM64_SIGNOFF_JOBS) \
+	    $(SIGNOFF_ARGS) > $(SMEM64_BUILD)/signoff.log 2>&1; status=$$?; \
+	tail -3 $(SMEM64_BUILD)/signoff.log; exit $$status
+
+.PHONY: smem64-signoff
