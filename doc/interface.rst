@@ -334,3 +334,97 @@ Chains      Clock  1.1       1.2        Returns
 
 The new registers of 1.2 sit in chains 12 and 16, so chain 16 returns its data
 with the other polarity from 1.1.
+
+Derivative smem64
+-----------------
+
+The derivative ``smem64`` is the block of release 1.2 with 64 KB in 4,096
+rows. Each of the eight banks holds two ``fakeram_256x128`` macros, a lower
+and an upper one, so the derivative has sixteen. Everything in the sections
+above holds for ``smem64`` as well, except what this section changes. Text
+that names release 1.1 or speed grade 1200 does not apply to it.
+
+The top module is ``smem64``. Its parameter ``QUEUE_DEPTH`` takes 2 to 5 and
+its default is set by the derivative's synthesis. As in the block, it changes
+only how many tiles can be waiting.
+
+Ports
+~~~~~
+
+A row address is 12 bits. Lane ``i`` (0 to 7) uses bits ``[12i+11:12i]`` of a
+row bus. The three row buses are wider, and every other port, data bus, width
+and handshake is that of the block.
+
+==============  =====  =====  ==================================
+Port            Dir    Width  Description
+==============  =====  =====  ==================================
+``req_row``     in     96     Row address of each lane
+``cpw_row``     in     96     Row address of each lane
+``tst_row``     in     96     Row address of each lane
+==============  =====  =====  ==================================
+
+Addressing and banks
+~~~~~~~~~~~~~~~~~~~~
+
+Row ``r`` is stored in bank ``b = r[2:0] ^ f`` at word ``r[10:3]``, with
+``f`` taken from the mode table of the block. Bit ``r[11]`` picks the SRAM
+within the bank: the lower one when it is 0 and the upper one when it is 1.
+Bit 11 enters no swizzle mode. Rows 0 to 2,047 therefore land in the same
+bank and word as in the block, and code written for 32 KB runs unchanged in
+the lower half.
+
+The mapping is one to one over all 4,096 rows within each mode. Row ``r`` and
+row ``r ^ 2048`` share bank and word but sit in different SRAMs, so each keeps
+its own data. As in the block, every row reads back unspecified after a change
+of mode until it is written again.
+
+Conflicts
+~~~~~~~~~
+
+A bank still takes one access per cycle, to either of its SRAMs. Two lanes are
+in conflict when their rows map to the same bank, whatever their bit 11. Lanes
+whose rows differ only in bit 11 are therefore always in conflict, in every
+mode. They replay like any other conflict: in each issue cycle every bank
+serves the lowest-numbered lane that still waits for it, and a tile takes as
+many issue cycles as the largest number of its lanes on one bank. That number
+is also the degree used by the counters and by the owed issue cycles ``W``
+that throttle ``req_ready``.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+The outcomes below follow from the rules of the block and hold in both halves.
+
+- A write and a read of one row from two sources take effect in acceptance
+  order. At one edge the order is ``req_``, ``cpw_``, ``tst_``, so a read
+  offered with a write of its row at the same edge returns the old data, and
+  a copy-engine write and a tile store of one row at one edge leave the tile
+  store's data.
+- Two lanes of one write that name the same row leave the data of the higher
+  lane. This also holds when lanes on the other row of that bank word (bit 11
+  inverted) lie between them.
+- Two lanes of one write whose rows differ only in bit 11 write two rows, one
+  per SRAM. Each row gets the data of its own lane. The order in which they
+  are written is not visible at the ports.
+- Two lanes of one read on the same row, or on rows that differ only in bit
+  11, each return their own row.
+- Successive accesses of one bank may alternate between its two SRAMs in
+  every cycle, reads and writes, with no extra cycle. A read right after a
+  write to the other SRAM of that bank returns its own row.
+- A stop of the block by a return port changes no returned row and no stored
+  row, whichever SRAM each bank was using when it began.
+
+Throughput, latency, registers and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Throughput (one conflict-free tile per cycle, read or write), the read latency
+(6 cycles into an empty block, at most 8 with every return port ready), the
+return ports and the ordering are those of the block. The register map,
+access timing and reset values are those of release 1.2, with all six
+registers. ``CONFLICT_TILES`` and ``EXTRA_CYCLES`` count conflicts on bit 11
+like any other. Both resets act as in release 1.2. A core reset leaves the rows
+of both SRAMs of every bank as stated for the block.
+
+The derivative has the same 17 scan chains, 16 on ``clk`` and one on
+``pclk``. Their lengths come from its own synthesis and are not those of the
+table above.

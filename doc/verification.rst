@@ -124,3 +124,93 @@ request's quadrant and transpose flags on every push. In the grade these
 carry idle or unknown data into the queue and, on reads, to the SRAMs' write
 data pins with the write enable low. None of it reaches an output. A check
 that compares the SRAM pins of the two releases would see them differ.
+
+Derivative smem64
+-----------------
+
+The derivative's bench is that of release 1.2, adapted by the patch
+``smem64/tb.patch``, which ``make smem64-sources`` applies after the patches
+of 1.2. The reference model stores 4,096 rows, one location per bank, word and
+SRAM, and takes bit 11 into no swizzle mode, so lanes whose rows differ only
+in bit 11 count towards the degree of their bank. The bench drives 96-bit row
+buses, and its random rows, strides, word ranges and row fills span all 4,096
+rows. The bench overrides no parameter, so it runs the RTL's default
+``QUEUE_DEPTH`` (3) and no other depth. It keeps the twelve runs of 1.2, and
+the new cases sit in them:
+
+================  ==============================================================
+Run               Case
+================  ==============================================================
+every run         Every row is written once before the test, and any unknown
+                  bit on ``qN_data`` while ``qN_valid`` is high fails.
+``swizzle``       In every mode, tiles of the mode's own stride that straddle
+                  row 2,048, and conflict-free tiles with bit 11 inverted on
+                  random lanes, must run without conflict (the counters are
+                  checked).
+``swizzle``       In every mode, a tile in the lower half and the same bank
+                  words in the upper half get different data, written in
+                  either order, and are read back whole and with the halves
+                  mixed over the lanes.
+``conflicts``     Groups of two to eight lanes on one bank word, spread over
+                  both SRAMs with equal rows among them, are written and read.
+                  Each row must hold the data of its highest lane. Some of these
+                  tiles are also read alone, where the latency gives the degree,
+                  and ahead of a read, which the owed issue cycles delay.
+``port_hold``     Eight rounds of 24 tiles alternate between an aligned group
+                  in the lower half and the same words in the upper half, so
+                  every bank changes SRAM in every issue cycle, reads and
+                  writes. Port 0 is held low, toggled or randomly ready, and
+                  the bench checks that the block was stopped in every round
+                  where port 0 was not toggling (design review, row D2).
+``order``         A write accepted at one edge and, at the next, a read of the
+                  same rows or of their bank words in the other SRAM, on
+                  unaligned groups across rows 2,047 and 2,048 and their
+                  copies across rows 4,095 and 0.
+``workload``      Aligned groups over all 512 words, and strided tiles with bit
+                  11 inverted on random lanes. The three figures and their
+                  limits are those of the block.
+================  ==============================================================
+
+Note that the sign-off runs the bench in a two-state simulator, where the
+SRAM model's unknown read data of a disabled macro appears as a fixed random
+value. There the data check catches it, because every row is written before it
+is read. The check on unknown bits acts in four-state simulation, where all
+twelve runs pass on the derivative's RTL (``make sim`` with the derivative's
+sources).
+
+Each new case was seen to fail on a copy of the patched RTL with one line
+changed. The cases were run alone on each copy, and the full bench was run
+too:
+
+====================  ================================================  ==================================
+File                  Change                                            Case that fails
+====================  ================================================  ==================================
+``smem_bank.sv``      upper SRAM enabled by every write                 ``swizzle``, words in both halves
+                      (``sram_enable & (sram_word[8] | sram_write)``)
+``smem_swizzle.sv``   same-bank pair also needs equal bit 11            ``conflicts``, bit 11 lanes
+``smem_bank.sv``      read select loaded from ``access_word[8]``,       ``port_hold``, row 2,056 read as
+                      the bank register (design review, row D2)         unknown data after a stop
+``smem_bank.sv``      read select loaded from ``replay_word[8]``,       ``order``, reads right after
+                      one access late                                   writes across row 2,048
+``smem_swizzle.sv``   mode 3 takes bit 11 into ``f``                    ``swizzle``, modes over all rows
+                                                                        (conflict counters, latency)
+``smem_intake.sv``    ``req_ready`` low while the held read has bit     ``workload``, 714 read tiles in
+                      11 set in lane 0                                  1,000 cycles
+====================  ================================================  ==================================
+
+In four-state simulation the two read-select copies fail on the check of
+unknown bits first.
+
+The sign-off's mutation check on the derivative catches 28 of 30 mutants over
+all modules and 18 of 20 in control logic. The four survivors change nothing
+that the interface document fixes, so no test can catch them:
+
+- a stopped bank repeats a write as a read (``replay_write`` stuck at 0),
+  which the interface leaves free;
+- a bank's SRAM is enabled in idle cycles with the last access again
+  (``access`` stuck at 1 in the SRAM enable), which the interface leaves free
+  as well;
+- return port 1 loads its output register while it has no tile to deliver,
+  which changes ``q1_data`` only while ``q1_valid`` is low;
+- bit 22 of ``WRITE_TILES`` stuck at 0, which needs 4.2e6 tiles, as in
+  release 1.2.
