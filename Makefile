@@ -36,8 +36,12 @@ TECH_INPUTS = flow/tech.tcl flow/settings.tcl \
 TECH_OUTPUTS = $(TECH_DIR)/asap7_7m.lef $(TECH_DIR)/rcx_patterns.rules $(TECH_DIR)/setRC.tcl \
     $(TECH_DIR)/make_tracks.tcl $(TECH_DIR)/asap7_7m.lyt $(TECH_DIR)/asap7_7m.lyp
 
+# The layer map names the technology folder by its full path, so a build
+# folder that has moved gets new files too.
 $(TECH_DIR)/inputs.sha256: always-check
-	$(call hash_inputs,$(TECH_INPUTS))
+	@mkdir -p $(@D)
+	@{ sha256sum $(TECH_INPUTS); echo "folder $(abspath $(TECH_DIR)) $$(realpath $(TECH_DIR))"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TECH_DIR)/asap7_7m.lef: $(TECH_DIR)/inputs.sha256
 	tclsh flow/tech.tcl
