@@ -83,9 +83,9 @@ check-reset-netlist:
 
 check-reset-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
-	sed -f tests/cases/reset_return_valid.sed rtl/smem_return.sv > $(CHECKS_DIR)/bad/smem_return.sv
+	sed -f tests/cases/reset_return_valid.sed $(filter %/smem_return.sv,$(RTL_FILES)) > $(CHECKS_DIR)/bad/smem_return.sv
 	$(call expect_failure,check-reset,RESET_DIR=$(CHECKS_DIR)/bad/reset \
-	    RESET_RTL="$(patsubst rtl/smem_return.sv,$(CHECKS_DIR)/bad/smem_return.sv,$(RTL_FILES))")
+	    RESET_RTL="$(patsubst %/smem_return.sv,$(CHECKS_DIR)/bad/smem_return.sv,$(RTL_FILES))")
 
 # CLOCK TREE
 # Utilization, and skew and insertion delay by group at each corner. The limits are judged

@@ -122,8 +122,7 @@ proc pick_tap {sram_iterm delay} {
         lassign $candidate net cx cy arrival
         set error [expr {abs($arrival + $delay - $::target)}]
         set distance [um [expr {abs($cx - $x) + abs($cy - $y)}]]
-        # Four microns of extra wire cost about what a picosecond of lead does.
-        set score [expr {$error + $distance / 4.0}]
+        set score [expr {$error + $distance * $::sram_tap_wire_cost}]
         if {$best eq {} || $score < [lindex $best 0]} {
             set best [list $score $net $arrival]
         }

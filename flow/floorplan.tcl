@@ -382,16 +382,25 @@ place_group south [expr {$middle + $pin_group_gap / 2}] $north_high {q3_valid q3
 
 set clock_low [expr {$sram_top + $clock_pin_gap}]
 set clock_high [expr {$clock_low + $pin_group_gap}]
-place_group west $edge_low [expr {$sram_top - $pin_group_gap / 2}] {cpw_valid cpw_ready cpw_row cpw_data}
+# The settings may put the handshake of the copy and store ports at the
+# north end of their stretch, the end nearest the hub's ready logic.
+proc intake_order {patterns} {
+    if {![info exists ::handshake_pins_north] || !$::handshake_pins_north} {
+        return $patterns
+    }
+    return [concat [lsearch -all -inline -not -regexp $patterns {_(valid|ready)$}] \
+        [lsearch -all -inline -regexp $patterns {_(valid|ready)$}]]
+}
+
+place_group west $edge_low [expr {$sram_top - $pin_group_gap / 2}] [intake_order {cpw_valid cpw_ready cpw_row cpw_data}]
 place_group west $clock_low $clock_high {clk rst_n}
 place_group west [expr {$clock_high + $pin_group_gap}] $west_high {req_valid req_ready req_row req_quadrant req_transpose}
 
 # East edge from the keep-out down: APB with its clock, scan, then tile stores.
-set east_groups {
-    {pclk presetn apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr}
-    {scan_en scan_in scan_out}
-    {tst_valid tst_ready tst_row tst_data}
-}
+set east_groups [list \
+    {pclk presetn apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr} \
+    {scan_en scan_in scan_out} \
+    [intake_order {tst_valid tst_ready tst_row tst_data}]]
 set counts [lmap group $east_groups {llength [ports_in_order $group]}]
 set total [tcl::mathop::+ {*}$counts]
 set span [expr {$east_high - $edge_low - $pin_group_gap * ([llength $east_groups] - 1)}]

@@ -30,6 +30,11 @@ proc um {value} {
 global_placement -timing_driven -routability_driven -density $place_density
 
 # REPAIR
+# Port buffers come with the clock tree. Where the settings limit the slew at
+# the output ports, repair buffers the long wires to the pins before that.
+if {[info exists output_port_slew]} {
+    set_max_transition $output_port_slew [all_outputs]
+}
 estimate_parasitics -placement
 repair_design
 
@@ -39,6 +44,12 @@ repair_design
 source flow/scan.tcl
 estimate_parasitics -placement
 repair_design
+
+# Where the settings ask, setup is repaired on the placed design too.
+if {[info exists place_setup_repair] && $place_setup_repair} {
+    estimate_parasitics -placement
+    repair_timing -setup
+}
 
 # DETAILED PLACEMENT
 detailed_placement

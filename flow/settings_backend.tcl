@@ -25,6 +25,7 @@ set clock_gate_least_flops 16
 set clock_gate_sizes {16 ICGx2_ASAP7_75t_L 64 ICGx5_ASAP7_75t_L}   ;# most flops for each size
 set sram_clock_lead 50               ;# ps ahead of the register mean, the SRAM's hold
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set sram_tap_wire_cost 0.25          ;# ps of lead that one um of extra wire to a tap is worth
 
 # REPAIR AFTER THE TREE
 set setup_margin 10                  ;# ps
