@@ -275,9 +275,9 @@ Q5        medium    A mirrored copy presents its M6 and M7 straps   Not changed 
 Q6        medium    Depth 3 may cost throughput.                    The rule of the architecture note picks 3.      ``workload`` (``FIGURE`` lines), sign-off
                                                                     Throughput does not depend on the depth there,  ``goals``
                                                                     and the workload run measures it.
-Q7        low       A lead tolerance of 25 ps lets the SRAM lead    The clock check holds the derivative's lead to  ``smem64-check-own`` (``check-clock``)
-                    fall to 45 ps at SS, 1.1's regime of 717 hold   70 +- 15 ps.
-                    cells.
+Q7        low       A lead tolerance of 25 ps lets the SRAM lead    The clock check holds the derivative's lead at  ``smem64-check-own`` (``check-clock``),
+                    fall to 45 ps at SS, 1.1's regime of 717 hold   TT to 55 +- 15 ps (70 ps at SS), and the tree   hold cells by class (runs/smem64.rst)
+                    cells.                                          step aims at 80 ps at SS.
 Q8        low       Clock slew is judged at TT, a corner that       No change: the specification sets the 60 ps     ``check-clock`` at TT
                     sign-off does not time.                         limit at TT, and the project's check reads it
                                                                     there.

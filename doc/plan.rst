@@ -832,8 +832,10 @@ and 1.1's lead of 47 to 55 ps still took 717 hold cells on SRAM inputs. The
 derivative leads by 70 ps at SS (about 45 ps at FF). An input path then has
 937 - 70 - 50 - 30 = 787 ps at SS, of which the stall's replay select and its
 fanout take about 350 ps, and the read path from the SRAM through the read
-select to T gains the 20 ps more. The check of the clock tree holds the lead
-to 70 +- 15 ps, so that it never falls to 1.1's regime. Register clock slew stays under 60 ps at TT.
+select to T gains the 20 ps more. The tree step aims at 80 ps, because the taps it
+can choose came out 5 to 20 ps short of a 70 ps aim (run K4). The check of the
+clock tree judges the lead at TT, where 70 ps at SS comes to about 55 ps, and
+holds it to 55 +- 15 ps, so that it never falls to 1.1's regime. Register clock slew stays under 60 ps at TT.
 
 Scan and estimate
 ~~~~~~~~~~~~~~~~~

@@ -47,10 +47,10 @@ smem64-%: $(SMEM64_SRC)/patched $(TECH_DIR)/asap7_7m.lef
 
 # OWN CHECKS ON THE DERIVATIVE'S LAYOUT
 # The check benches take the derivative's top and row width, and the clock
-# check its SRAM lead.
+# check its SRAM lead at TT (70 ps at SS and about 45 ps at FF in the plan).
 SMEM64_CHECK_DEFINES = SMEM_TOP=smem64 SMEM_ROW_BITS=96
 smem64_checks_make = $(smem64_make) CHECKS_DIR=$(SMEM64_BUILD)/checks FEEDS_CONFIG=signoff/$(SMEM64_NAME).toml \
-    CLOCK_SRAM_LEAD=70 CLOCK_SRAM_LEAD_TOLERANCE=15 CHECKS_SIM_DEFINES="$(SMEM64_CHECK_DEFINES)"
+    CLOCK_SRAM_LEAD=55 CLOCK_SRAM_LEAD_TOLERANCE=15 CHECKS_SIM_DEFINES="$(SMEM64_CHECK_DEFINES)"
 
 smem64-check-own: smem64-eco
 	@$(smem64_checks_make) check-own
@@ -93,3 +93,15 @@ smem64-signoff: smem64-views smem64-sources
 	tail -3 $(SMEM64_BUILD)/signoff.log; exit $$status
 
 .PHONY: smem64-signoff
+
+# PICTURE OF THE ROUTED DERIVATIVE
+SMEM64_IMAGE = doc/images/smem64_routed.png
+
+smem64-picture: smem64-eco
+	@mkdir -p $(dir $(SMEM64_IMAGE))
+	QT_QPA_PLATFORM=offscreen DEF=$(SMEM64_PNR_DIR)/7_eco.def IMAGE=$(SMEM64_IMAGE) \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(SMEM64_BUILD)/picture.log 2>&1 \
+	    || { tail -20 $(SMEM64_BUILD)/picture.log; exit 1; }
+	convert $(SMEM64_IMAGE) -resize 480x -colors 32 $(basename $(SMEM64_IMAGE))_small.png
+
+.PHONY: smem64-picture
