@@ -21,13 +21,23 @@ proc um {value} {
 
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a short tree of their own. They are
-# taken off the clock and hung on the register tree afterwards.
+# taken off the clock and hung on the register tree afterwards. An SRAM with
+# a clock gate of its own keeps it, and the gate's clock input is hung.
 set srams {}
+set sram_clock_pins {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $sram_master} {
-        [$inst findITerm clk] disconnect
-        lappend srams $inst
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
     }
+    set iterm [$inst findITerm clk]
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match $clock_gate_pattern [[[$driver getInst] getMaster] getName]]} {
+            set iterm [[$driver getInst] findITerm CLK]
+        }
+    }
+    $iterm disconnect
+    lappend srams $inst
+    lappend sram_clock_pins $iterm
 }
 
 source flow/clock_gates.tcl
@@ -132,15 +142,21 @@ proc pick_tap {sram_iterm delay} {
 
 set sram_buffers {}
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-foreach inst $srams {
-    set iterm [$inst findITerm clk]
+foreach inst $srams iterm $sram_clock_pins {
     lassign [pick_tap $iterm 15.0] score net arrival
     set name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_clkbuf
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set out_net [odb::dbNet_create $block "${name}_out"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $out_net
-    $iterm connect $out_net
+    set owner [$iterm getInst]
+    if {[$owner isDoNotTouch]} {
+        $owner setDoNotTouch 0
+        $iterm connect $out_net
+        $owner setDoNotTouch 1
+    } else {
+        $iterm connect $out_net
+    }
     lassign [$iterm getAvgXY] found x y
     set box [$inst getBBox]
     set outward [expr {$x - [$box xMin] < [$box xMax] - $x ? -1 : 1}]
