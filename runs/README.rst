@@ -41,6 +41,14 @@ H5     c888ba3   5           ECO, GDS      +5.9    0        +12.0  0         0  
 H6     75fd0d0   5           ECO, GDS      +28.6   0        +12.0  0         0      75,196  n/a                         grade_1200.rst
 R13    b68c2f6   5           sign-off      +27.7   0        +11.5  0         0      75,196  12,536 cells                release_1_3.rst
 1.3    f589d68   5           release       +27.7   0        +11.5  0         0      75,196  12,536 cells                release_1_3.rst
+K1     (6)       3           ECO, GDS      +17.3   0        +11.7  0         0      80,272  n/a                         smem64.rst
+K2     (6)       3           ECO, GDS      +22.8   0        +11.6  0         0      82,090  n/a                         smem64.rst
+K3     (6)       3           global route  -10.2   n/a      +12.0  0         n/a    n/a     n/a                         smem64.rst
+K4     (6)       3           ECO, GDS      +22.1   0        +11.6  0         0      79,389  n/a                         smem64.rst
+K5     (6)       3           ECO, GDS      +18.0   0        +12.2  0         0      79,286  n/a                         smem64.rst
+K6     (6)       3           placement     -137.2  -1,356   +1.7   n/a       n/a    n/a     n/a                         smem64.rst
+K7     5efeeb1   3           sign-off      +9.3    0        +10.6  0         0      80,450  12,083 cells                smem64.rst
+K8     (7)       3           ECO, GDS      +22.3   0        +12.2  0         0      80,505  n/a                         smem64.rst
 =====  ========  ==========  ============  ======  =======  =====  ========  =====  ======  ==========================  ==============================
 
 Runs F1 and F3 give the sign-off's worst setup (func, SS) and hold (FF), and
@@ -98,3 +106,14 @@ clean clone of b68c2f6 with ``--record``. Its row gives the grade's sign-off
 figures (func at SS, FF). Two of its three sign-offs were killed when the
 machine ran out of memory and were run again in the same clone, and the
 grade's failed ``sdc`` until commit 1b54a47 (release_1_3.rst).
+
+(6) Runs of the derivative ``smem64`` (runs/smem64.rst), each the whole flow
+of the derivative with its settings changed between them as the record says,
+before their commit. K5 ran in a folder of its own with K4's settings and
+another SRAM tap weight. K6 had an RTL change that was taken back. K7's row
+gives its sign-off figures (func, SS and FF). K8 is the first full pass:
+K7 with a clock gate on each SRAM. Hold is at FF after the ECO stage, except for
+K3 (after global route) and K6 (at placement, ideal clocks, SS).
+
+(7) The commit that lands K8 with its sign-off record; runs/smem64.rst
+gives its sign-off figures.

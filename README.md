@@ -9,7 +9,7 @@ ASAP7 with M8 and M9 removed, for a 937 ps (1.067 GHz) core clock. Speed
 grade 1200 is the same function closed at 833 ps (1.2 GHz) as a layout of its
 own, for the same slot.
 
-![Routed design of 1.1](doc/images/routed_small.png) ![Routed design of speed grade 1200](doc/images/g1200_routed_small.png)
+![Routed design of 1.1](doc/images/routed_small.png) ![Routed design of speed grade 1200](doc/images/g1200_routed_small.png) ![Routed design of the derivative smem64, run K8](doc/images/smem64_routed_small.png)
 
 The picture is the routed design of run G3, the layout of release 1.1,
 drawn by `make picture-routed` (full size in `doc/images/routed.png`, the
@@ -24,6 +24,38 @@ in `doc/images/g1200_routed.png`): the same floorplan, with cells, tree and
 routes of its own.
 
 ## Status
+
+**Derivative smem64 (64 KB, sixteen SRAMs): first full pass, not signed
+off.** Run K8 (commit de2a8e9, record [runs/smem64.rst](runs/smem64.rst),
+picture on the right above by `make smem64-picture`) is routed to GDS on its
+own outline of 291.816 x 243.000 um with M4 pins on west and east and M5 on
+north and south, and its sign-off in both modes ended `SIGNOFF FAIL smem64:
+28 passed; failed: electrical` (slew on seven SRAM clock tap buffers). Its
+figures: setup +19.6 ps at SS, hold +11.9 ps, power 108 mW (goal 120.0),
+cell area 12,172 um2, 80,505 logic cells, `QUEUE_DEPTH` 3. `make
+smem64-check-top` places its views in R0, MX, MY and R180 with every pin on
+track and the sampled nets routed clean, and fails its arc comparison; the
+own clock check fails on the SRAM lead. Its RTL is frozen at de2a8e9. What is
+open is listed at the end of the record.
+
+| smem64 target | Specification | K8 |
+|---|---|---|
+| Setup after placement | no worse than -47 ps at SS | +36.5 ps (ideal clocks) |
+| Setup, hold | no negative slack, 5% OCV | +19.6 ps (func, SS), +11.9 ps |
+| Workload power at SS | at most 120.0 mW | 108 mW |
+| Logic cell area | at most 13,500 um2 | 12,172 um2 |
+| Throughput, latency | 1000, 1000, at most 8 | 1000, 1000, 7 |
+| Outline | 46% at floorplan, 1.2 : 1 | 291.816 x 243.000 um, 45.6%, 1.201 : 1 |
+| Worst cut through an SRAM row | under 70% | 65.7% at placement |
+| IR drop | at most 2.5% | 1.49% (K7) |
+| Register clock slew at TT | at most 60 ps | 47.4 ps |
+| SLVT, grid M6 and M7, feeds | 35%, 15% and 40%, 40 um | 1.4%, 12.9% and 33.8%, 28.5 um |
+
+The derivative's targets are `make smem64-synth`, `smem64-eco`,
+`smem64-views`, `smem64-check-own`, `smem64-check-top`, `smem64-signoff`
+and `smem64-picture` (`smem64/smem64.mk`); its sources are patches in
+`smem64/`. The final DEFs of 1.1, 1.2 and 1.3 still rebuild byte for byte
+(`make eco-final grade-final`).
 
 **Release 1.2 is signed off**, on top of release 1.1, which stays signed off
 and is rebuilt byte for byte by the same make. **Release 1.3, speed grade
