@@ -120,6 +120,12 @@ min = 1000
 figure = "bench_read_latency_cycles"
 max = 8
 
+# OUTLINE AT RTL FREEZE
+# 291.816 x 243.000 um, from 46% starting utilization at a 1.2 aspect ratio.
+[[goal]]
+figure = "die_area_um2"
+max = 70912
+
 # POWER OF THE DERIVATIVE
 # Workload power at SS: sixteen SRAMs at 3 mW (48 mW) and the logic power of
 # release 1.2 (59.3 mW) plus 20% for the second SRAM of each bank, the read
