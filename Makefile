@@ -156,6 +156,7 @@ include flow/views.mk
 
 # OWN CHECKS
 include checks/checks.mk
+include checks/docs.mk
 
 # FUNCTIONAL ECO OF RELEASE 1.2
 include eco/eco.mk

@@ -26,7 +26,7 @@ R2        high      A round-robin arbiter lets a later read of row  Oldest port 
                     40 overtake an earlier store to it, so the      ``cpw_``, ``tst_`` for registers loaded at the
                     read returns old data.                          same edge. Acceptance order is queue order.
 R3        high      A read that loses arbitration twice returns     Bare latency of 6 with T to O in one cycle,     ``workload`` (``read_latency_cycles``), the
-                    after 8 cycles with no conflict, and after one  same-edge ties to ``req_``, and ``req_ready``    latency assertion in every run with all ports
+                    after 8 cycles with no conflict, and after one  same-edge ties to ``req_``, and ``req_ready``   latency assertion in every run with all ports
                     conflict a saturated stream never recovers.     throttled on the issue cycles owed ahead.       ready, model/smem_pipeline.m
 R4        medium    One window that counts reads and writes over    Separate read-only and write-only windows,      ``workload``
                     one issue slot can never reach 1000 for both.   latency from a mixed window.

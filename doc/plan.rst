@@ -571,14 +571,13 @@ The usable cycle is 833 ps less 30 ps of setup uncertainty, with 5% derate on
 cells and wires. Port budgets count from the mean clock arrival at the
 registers, so inside the block a port path has:
 
-=================================  ========  ========  ==========================
-Ports                              Outside   Inside    After the clock's OCV
-=================================  ========  ========  ==========================
-``req_``, ``cpw_``, ``rst_n``,     373       430       about 413
-scan
-``tst_``, ``qN_``                  333       470       about 453
-APB, ``presetn``                   5,000     on ``pclk``, 10 ns
-=================================  ========  ========  ==========================
+=======================================  ========  ====================  =====================
+Ports                                    Outside   Inside                After the clock's OCV
+=======================================  ========  ====================  =====================
+``req_``, ``cpw_``, ``rst_n``, scan      373       430                   about 413
+``tst_``, ``qN_``                        333       470                   about 453
+APB, ``presetn``                         5,000     on ``pclk``, 10 ns
+=======================================  ========  ====================  =====================
 
 The OCV term is 5% of the part of the clock path that launch and capture do
 not share, about 17 ps with 330 ps of insertion. A clock gate's enable has

@@ -78,16 +78,16 @@ rail, is an estimate that rests on the assumed 3 mW for each SRAM::
 
 The worst slacks read from its reports (``timing/MODE/CORNER``), in ps:
 
-=====  ======  =====  ======  =====
-Mode   Corner  Setup  Hold    TNS
-=====  ======  =====  ======  =====
-func   SS      +30.7  +24.4   0
-func   TT      +177.6 +15.2   0
-func   FF      +243.7 +10.0   0
-shift  SS      +460.5 +24.4   0
-shift  TT      +600.1 +15.2   0
-shift  FF      +677.4 +10.0   0
-=====  ======  =====  ======  =====
+=====  ======  ======  ======  =====
+Mode   Corner  Setup   Hold    TNS
+=====  ======  ======  ======  =====
+func   SS      +30.7   +24.4   0
+func   TT      +177.6  +15.2   0
+func   FF      +243.7  +10.0   0
+shift  SS      +460.5  +24.4   0
+shift  TT      +600.1  +15.2   0
+shift  FF      +677.4  +10.0   0
+=====  ======  ======  ======  =====
 
 By class, the failures were configuration entries and a bench edit, not the
 design:

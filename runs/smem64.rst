@@ -25,22 +25,22 @@ pins).
 Runs
 ----
 
-=====  ==========================================  ======  =====  ========  =======  ======  ============  ======
-Run    Change                                      Place   Cut    After     Global   Final   SRAM lead at  Logic
-                                                                  tree      route            SS (ps)       cells
-=====  ==========================================  ======  =====  ========  =======  ======  ============  ======
-K1     block settings, SRAM lead 70 ps             -18.9   71.9%  +37.3     +21.6    +17.3   42 to 86      80,272
-K2     placement density 0.50                      -175.8  67.1%  +28.0     +18.0    +22.8   31 to 77      82,090
-K3     output slew limit 80 ps at placement, tap   -149.0  66.7%  -10.4     -10.2    stopped -38 to 141    n/a
+=====  ==========================================  ======  =====  ========  =======  =======  ============  ======
+Run    Change                                      Place   Cut    After     Global   Final    SRAM lead at  Logic
+                                                                  tree      route             SS (ps)       cells
+=====  ==========================================  ======  =====  ========  =======  =======  ============  ======
+K1     block settings, SRAM lead 70 ps             -18.9   71.9%  +37.3     +21.6    +17.3    42 to 86      80,272
+K2     placement density 0.50                      -175.8  67.1%  +28.0     +18.0    +22.8    31 to 77      82,090
+K3     output slew limit 80 ps at placement, tap   -149.0  66.7%  -10.4     -10.2    stopped  -38 to 141    n/a
        weight 0.05 ps per um
-K4     handshake pins at the north end, tap        -73.9   68.3%  +19.7     +1.0     +22.1   54 to 79      79,389
+K4     handshake pins at the north end, tap        -73.9   68.3%  +19.7     +1.0     +22.1    54 to 79      79,389
        weight back to 0.25
-K5     K4 with a tap weight of 0.12                -73.9   68.3%  +13.5     -0.2     +18.0   49 to 92      79,286
-K6     RTL: crowding bits registered at the ports  -137.2  68.0%  stopped   stopped  stopped n/a           n/a
-K7     K4 RTL and pins, setup repair at            +51.7   68.3%  +18.9     +17.9    +21.3   44 to 106     80,450
+K5     K4 with a tap weight of 0.12                -73.9   68.3%  +13.5     -0.2     +18.0    49 to 92      79,286
+K6     RTL: crowding bits registered at the ports  -137.2  68.0%  stopped   stopped  stopped  n/a           n/a
+K7     K4 RTL and pins, setup repair at            +51.7   68.3%  +18.9     +17.9    +21.3    44 to 106     80,450
        placement, SRAM lead aim 80 ps
-K8     K7 with a clock gate on each SRAM           +36.5   65.7%  +11.3     +5.3     +22.3   45 to 268     80,505
-=====  ==========================================  ======  =====  ========  =======  ======  ============  ===========  ==========================================  ======  =====  ========  =======  ======  ============  ======
+K8     K7 with a clock gate on each SRAM           +36.5   65.7%  +11.3     +5.3     +22.3    45 to 268     80,505
+=====  ==========================================  ======  =====  ========  =======  =======  ============  ======
 
 Hold at FF after the ECO stage was +11.0 to +11.7 ps in every finished run,
 global route ended with no overflow, and detailed routing with no violation.
@@ -148,16 +148,16 @@ Hold cells by class
 
 ``make smem64-hold-buffers`` on the final DEFs, with the plan's estimate:
 
-====================  =====  =====  ====  =========
-Class                 K8     K7     K4    Plan
-====================  =====  =====  ====  =========
-SRAM inputs           9      5      0     300
-scan links            119    114    197   200
-input ports           1,964  886    436   1,300
-output ports          866    1,852  123   (with the inputs)
-functional            1,652  1,910  993   1,100
-all                   4,610  4,767  1,749 2,900
-====================  =====  =====  ====  =========
+====================  =====  =====  =====  =========
+Class                 K8     K7     K4     Plan
+====================  =====  =====  =====  =========
+SRAM inputs           9      5      0      300
+scan links            119    114    197    200
+input ports           1,964  886    436    1,300
+output ports          866    1,852  123    (with the inputs)
+functional            1,652  1,910  993    1,100
+all                   4,610  4,767  1,749  2,900
+====================  =====  =====  =====  =========
 
 The SRAM lead keeps the SRAM inputs nearly free of hold cells, as planned.
 The port classes are larger than planned and vary between runs with the same
