@@ -36,6 +36,28 @@ hold at FF (sign-off)           +12.4 ps                  +12.4 ps
 register clock slew at TT       28.9 ps                   54.6 ps
 ==============================  ========================  ========================
 
+Other targets, 1.0 and 1.1
+--------------------------
+
+Release 1.1 keeps the netlist and the placement of 1.0, so the figures of
+synthesis and placement are those of 1.0. The last column names the runs
+that gave the figures of 1.0 and of 1.1.
+
+==============================  ==========================  ==============================  ==============
+Figure                          1.0                         1.1                             Runs
+==============================  ==========================  ==============================  ==============
+setup after placement           +9.2 ps, TNS 0 (ideal)      the same placement              T2
+worst cut through SRAM row      67.6% at placement          the same placement              T2
+cells after synthesis           50,786 at depth 5           the same netlist                93fb3f6
+taps and SRAMs                  7,376 and 8                 7,376 and 8                     F3, G3
+SLVT share                      6.2%                        1.2%                            F3, G3
+scan chains                     16 x 1,236 and 43           16 x 1,236 and 43               F3, G3
+static IR drop (estimate)       worst rail 10.3 mV (1.64%)  VDD 10.8 mV (1.72%),            1.0, R11
+                                                            VSS 10.4 mV (1.65%)
+DRC at sign-off                 0 on 96 of 480 windows      0 on 96 of 480 windows          1.0, R11
+top fit, port arcs              within 6.8 ps               within 5.9 ps                   F3, G3
+==============================  ==========================  ==============================  ==============
+
 What 1.0 spent
 --------------
 

@@ -10,6 +10,11 @@ with setup at SS at least +20 ps and hold at FF at least +8 ps in both modes,
 and the ECO's own goals: no cell of 1.1 moved, and cells added, cells removed
 and nets routed again at most twice the plan's estimate.
 
+The RTL and bench of 1.1 stay frozen. The changes of 1.2 are patches in
+``eco/`` that make applies to a copy in the build folder, and the sign-off
+judges the result with ``signoff/smem_eco1.toml``. The abstract and pin order
+are those of 1.1.
+
 Before and after
 ----------------
 

@@ -8,8 +8,10 @@ frozen flow rebuilds the final DEF of 1.1 (``185a85d4...1139e2``, ``make
 eco-start``) and the ECO that of 1.2 (``e6d2bb9b...cc20db``, ``make
 eco-final``) byte for byte. The grade's targets are its locked limits
 (``signoff/smem_1200.limits.toml``) with setup at SS at least +20 ps and hold
-at FF at least +8 ps in both modes as goals of ``signoff/smem_1200.toml``. Its
-runs H1 to H6 are recorded in runs/grade_1200.rst.
+at FF at least +8 ps in both modes as goals of ``signoff/smem_1200.toml``.
+The grade's limits scale the port budgets with the period, count each SRAM
+at 3.4 mW, and allow at most 100.0 mW of workload power and 13,500 um2 of
+logic cells. Its runs H1 to H6 are recorded in runs/grade_1200.rst.
 
 1.2 beside 1.3
 --------------
@@ -97,6 +99,9 @@ runs/signoff.csv took the grade's 17 rows from these runs (commit f589d68).
 Since then, ``make signoff`` runs the sign-offs of 1.1 and the grade side by
 side at five jobs and that of 1.2 after them at ten. One sign-off at five jobs
 held up to 18 GB.
+
+CI passed on commit b68c2f6 in a clean clone with an empty HOME (11 steps,
+8.7 min).
 
 Release run
 -----------
