@@ -680,13 +680,16 @@ The first synthesis of the patched RTL at 937 ps gave, by depth:
 ===============  =========  ==========  ==========  ================
 
 The area includes the sixteen SRAMs (22,472 um2). Depth 3 is nearest 50,000
-instances, so ``QUEUE_DEPTH`` is 3. The architecture note expected depth 4
-from its estimate of 49,700 instances there, and synthesis gave 1,562 more;
-the difference was not broken down. Every entry costs about 1,160
-flip-flops and 1,200 to 2,400 cells. A queue of three entries still holds a tile of every
-source while a fourth waits at its port register, so the throughput and
-latency figures of the workload run must show whether the shallower queue
-costs anything; they are judged by the sign-off goals.
+instances, so ``QUEUE_DEPTH`` is 3, chosen at this first synthesis and kept
+at the RTL freeze. With the SRAM clock gates (below) synthesis gives 48,177
+instances at depth 3 and 51,249 at depth 4. The depth is decided and nothing
+is added or removed to move the count. The architecture note expected
+depth 4 from its estimate of 49,700 instances there, and synthesis gave 1,562
+more; the difference was not broken down. Every entry costs about 1,160
+flip-flops and 1,200 to 2,400 cells. A queue of three entries still holds a
+tile of every source while a fourth waits at its port register, so the
+throughput and latency figures of the workload run must show whether the
+shallower queue costs anything; they are judged by the sign-off goals.
 
 Outline
 ~~~~~~~
@@ -819,22 +822,63 @@ whose drop was 1.71%. The estimate is 1.5 to 2.0% against 2.5%.
 Clock tree and SRAM lead
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tree is planned from the register map as in release 1.1, with the gates
-of the same register groups and 16 SRAM clock pins hung on the register tree
-after it is built. The macro needs 50 ps of setup and 50 ps of hold on every
-input and gives its output 218 ps after the clock (240 ps with the macro's
-10% derate). Its inputs come from the bank and replay registers a few
-micrometres away in the middle band, so an input path is about 70 ps at SS
-and 30 to 40 ps at FF. A lead of L at SS comes to about 0.65 L at FF. Hold at
-FF then needs about 30 + 0.65 L >= 50 + 8 ps of uncertainty, so L >= 45 ps,
-and 1.1's lead of 47 to 55 ps still took 717 hold cells on SRAM inputs. The
-derivative leads by 70 ps at SS (about 45 ps at FF). An input path then has
-937 - 70 - 50 - 30 = 787 ps at SS, of which the stall's replay select and its
-fanout take about 350 ps, and the read path from the SRAM through the read
-select to T gains the 20 ps more. The tree step aims at 80 ps, because the taps it
-can choose came out 5 to 20 ps short of a 70 ps aim (run K4). The check of the
-clock tree judges the lead at TT, where 70 ps at SS comes to about 55 ps, and
-holds it to 55 +- 15 ps, so that it never falls to 1.1's regime. Register clock slew stays under 60 ps at TT.
+The register tree is planned from the register map as in release 1.1, with
+the gates of the same register groups. The macro needs 50 ps of setup and
+50 ps of hold on every input and gives its output 218 ps after the clock
+(240 ps with the macro's 10% derate). Its inputs come from the bank and
+replay registers a few micrometres away in the middle band, so an input path
+is about 70 ps at SS and 30 to 40 ps at FF. Hold at FF then needs about
+30 ps plus the lead at FF to reach 50 + 8 ps of uncertainty, so the lead at
+FF must be at least 28 ps, and 1.1's lead of 47 to 55 ps at SS still took 717
+hold cells on SRAM inputs. The derivative aims at 45 ps at FF. An input path
+then has 937 - 80 - 50 - 30 = 777 ps at SS, of which the stall's replay
+select and its fanout take about 350 ps, and the read path from the SRAM
+through the read select to T gains the lead. The check of the clock tree
+judges the lead at TT and holds it to 55 +- 15 ps, so that it never falls to
+1.1's regime. Register clock slew stays under 60 ps at TT.
+
+SRAM clock branch
+~~~~~~~~~~~~~~~~~
+
+Each SRAM has a clock gate of its own (``u_lower_gate``, ``u_upper_gate`` in
+the bank), because the macro's clock pin draws 1.345 pJ at every edge,
+enabled or not (run K7 read 135.4 mW against 120.0 without them). On K8 the
+gates' clock pins were hung on register tree nets chosen by arrival. The taps
+lay up to 150 um from the gates on unbuffered wire, which gave 624 ps of
+slew at the tap buffers, raised the register mean at SS from 331 ps at the
+tree to 597 ps, and spread the SRAM leads over 45 to 268 ps. The derivative
+therefore clocks the SRAMs from a branch of their own:
+
+- Each gate is an ``ICGx5`` placed beside its macro's clock pin, on the
+  macro's west or east edge as its orientation gives, so that the gated net
+  is a stub of a few micrometres. The size drives the macro's clock pin
+  within the tree's slew aim (an ``ICGx2`` there read 160 ps).
+- The gates' clock pins are taken off the clock before the register tree is
+  built. Afterwards a root buffer (``sram_clock_root``, ``BUFx12f``) on the
+  clock port net, beside the register tree's root, drives a tree that the tree
+  builder makes over the sixteen gate clock pins alone, with the register
+  tree's buffers and slew aim. No register tree net carries branch wire.
+- The lead is made at the root. Buffers (``sram_clock_delay_N``, ``BUFx4f``,
+  about 15 ps each at SS) go in between the port and the root one at a time
+  until the SRAM mean at SS lies within half a stage of the register mean less
+  80 ps. The stages sit together at the root, so every SRAM gets the same
+  delay and the spread over the sixteen is the branch tree's skew. Root and
+  stages are kept from resizing and from threshold recovery.
+- Both the branch and the register tree are clock buffers on the same wire,
+  so the lead follows the corner. A trial of the tree step on K8's
+  placement gave 78 to 84 ps at SS and 42 to 48 ps at FF (0.55 of SS), so the
+  aim at SS is 80 ps, and about 60 ps is expected at TT.
+- The slew aim of 62 ps at SS holds on every tree net, the branch and the
+  gated stubs included. The tree step prints the worst slew on the register
+  tree and on the branch at SS.
+- A gate's enable (``sram_enable`` and row bit 11) is the macro's own enable
+  input. The gate samples it one gate delay (about 25 ps) ahead of the macro,
+  with a setup about 20 ps below the macro's 50 ps, so it has the same budget
+  as the macro's inputs. Being clocked ahead of the registers helps its hold.
+- In scan shift the test enable holds every gate open, so the SRAMs are
+  clocked at every shift cycle. Their contents are not scanned, and what the
+  shifting bank registers write into them is don't-care. In capture and in
+  the functional mode the gates follow the enable.
 
 Scan and estimate
 ~~~~~~~~~~~~~~~~~
