@@ -288,3 +288,58 @@ Q10       low       Bands were called equal and snapped, and the    Text correct
                     tracks between them. The reviewer's hub width   tracks between north pins. The hub is 104.3 um
                     of 120.1 um leaves out the four channels.       by the floorplan run.
 ========  ========  ==============================================  ==============================================  ==============================================
+
+Rows S1 to S11 come from a fresh reviewer given the requirements and the
+plan's derivative section with the SRAM clock branch, after that section was
+written and before the closure layouts were routed. The rows' fixes went into
+the plan before run K12.
+
+========  ========  ==============================================  ==============================================  ==============================================
+Case      Severity  Failing case                                    Fix                                             Covered by
+========  ========  ==============================================  ==============================================  ==============================================
+S1        high      The minimum lead of 28 ps at FF leaves out the  The plan's derivation counts the OCV: the lead  Hold cells by class, SRAM inputs
+                    5% OCV on the latency that the branch and the   at FF must be at least 37 ps, and the aim is    (runs/smem64.rst); sign-off slack; check-clock
+                    register tree do not share, which is all of it  75 ps at SS on the extracted layout (about 49   at TT
+                    with the split at the port (about 16 to 21 ps   ps at FF).
+                    at FF).
+S2        high      The 777 ps input budget leaves out the OCV on   The budget is restated with 20 ps of OCV at SS  Sign-off slack (func, SS) of the closure run
+                    the unshared latency and the ECO's setup        and the stall path at about 700 ps, and the
+                    margin, and takes the stall path at 350 ps      SRAM input paths are named among the closest,
+                    where release 1.2 measured about 700 ps.        judged by the sign-off's slack.
+S3        medium    The gate's setup was taken as about 30 ps,      Plan corrected with the library's figure. The   Sign-off slack (func, SS)
+                    while the library gives the ICGx5 46 to 57 ps   gate enable is timed as an endpoint like any
+                    at SS, so its enable has about 25 ps less than  other.
+                    the macro's inputs.
+S4        medium    The lead is set against the register mean,      Kept against the register mean, which the       Hold cells by class, SRAM inputs; clock-
+                    while each SRAM's inputs come from its own      clock check judges. Hold repair sees each SRAM  report, class sram_input
+                    bank and replay registers, whose latency may    input against its own launching register, and
+                    lie 30 ps from the mean.                        the clock report names the worst SRAM input
+                                                                    hold end at each corner.
+S5        medium    The TT window of 55 +- 15 ps maps to a lead at  1.1's figures corrected (55 to 70 ps at SS, 33  check-clock at TT; clock-report at SS, TT and
+                    FF as low as 1.1's, and the plan quoted 1.1's   to 43 ps at FF). The aim sits at about 60 ps    FF (runs/smem64.rst)
+                    lead as 47 to 55 ps at SS where run F3 read 55  at TT, and the record gives the lead at SS, TT
+                    to 70 ps.                                       and FF of the extracted layout.
+S6        medium    The branch root beside the register tree's      The root stands at the clock port on the west   Tree slew lines of the tree step's log
+                    root leaves its tap point unstated. A long      edge, beside the register tree's root. Its 190
+                    unbuffered wire from it repeats K8's slew.      um to the branch's first buffer is buffered by
+                                                                    the tree step's repeaters (108 ps before,
+                                                                    under 62 ps after).
+S7        medium    The pin heights and the rows' orientation       Stated in the record: both rows are R0 and MY,  Sign-off slack; gate placement lines of the
+                    about x are not given, so the upper row's pins  with clock pins at y 109.5 um (lower row, at    tree step
+                    may lie 84 um from the middle band.             the middle band) and 217.5 um (upper row, at
+                                                                    the north band). The outline and floorplan are
+                                                                    frozen, so no change.
+S8        medium    The chain is tuned on placement estimates,      The ECO stage retunes the chain on the          ECO log line ``sram branch eco start``; clock-
+                    which routing changes, and the gates and        extracted layout by whole stages. Gates, root   report of the closure run
+                    branch buffers are not protected.               and stages are kept from resizing, and
+                                                                    threshold recovery leaves clock buffers alone.
+S9        low       The stub's slew is not shown, and the plan      One aim, 62 ps at SS, on every tree net of the  Tree slew lines of the tree step's log
+                    gave two slew aims (62 and 70 ps).              derivative (70 ps is the block's). The ICGx5
+                                                                    stub read 53.4 ps at SS (run K10).
+S10       low       The insertion delay that a top must match, and  The integration notes give the register         doc/integration.rst (smem64); clock-report
+                    which sinks the models' latency counts, are     insertion at SS, TT and FF, the SRAMs' lead
+                    not given.                                      and the reference pin of the port budgets.
+S11       low       The gates save at most 23.0 mW of K7's 135.4    The sign-off's workload power is the figure of  Sign-off power and goals
+                    mW, so the power estimate is not reconciled     record (108 mW on K8, with the gates). The
+                    with K7.                                        estimate is not reworked.
+========  ========  ==============================================  ==============================================  ==============================================

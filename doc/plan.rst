@@ -826,16 +826,23 @@ The register tree is planned from the register map as in release 1.1, with
 the gates of the same register groups. The macro needs 50 ps of setup and
 50 ps of hold on every input and gives its output 218 ps after the clock
 (240 ps with the macro's 10% derate). Its inputs come from the bank and
-replay registers a few micrometres away in the middle band, so an input path
-is about 70 ps at SS and 30 to 40 ps at FF. Hold at FF then needs about
-30 ps plus the lead at FF to reach 50 + 8 ps of uncertainty, so the lead at
-FF must be at least 28 ps, and 1.1's lead of 47 to 55 ps at SS still took 717
-hold cells on SRAM inputs. The derivative aims at 45 ps at FF. An input path
-then has 937 - 80 - 50 - 30 = 777 ps at SS, of which the stall's replay
-select and its fanout take about 350 ps, and the read path from the SRAM
-through the read select to T gains the lead. The check of the clock tree
-judges the lead at TT and holds it to 55 +- 15 ps, so that it never falls to
-1.1's regime. Register clock slew stays under 60 ps at TT.
+replay registers a few micrometres away, so an input path from clock to pin
+is about 70 ps at SS and 40 to 45 ps at FF. The branch splits from the
+register tree at the clock port, so the whole register latency at FF (about
+215 ps) is unshared and its 5% OCV costs about 21 ps on every SRAM input.
+Hold at FF then needs about 40 + 1.05 L >= 21 + 50 + 8 ps of uncertainty, so
+the lead L at FF must be at least 37 ps, and 45 to 50 ps leaves the paths
+below 40 ps their margin. Release 1.1's lead of 33 to 43 ps at FF (55 to
+70 ps at SS, run F3) took 717 hold cells on SRAM inputs. The lead at FF is
+about 0.65 of that at SS and at TT about 0.8, so the derivative aims at 75 ps
+at SS on the extracted layout (about 49 ps at FF and 60 ps at TT). An input
+path then has 937 - 75 - 50 - 30 - 20 = 762 ps at SS with the 20 ps of OCV on
+the unshared latency at SS, of which the stall's replay select and its fanout
+take about 700 ps (release 1.2 at 833 ps missed by 38.5 ps there), so the
+SRAM input paths are among the closest in the design and are judged by the
+sign-off's slack. The read path from the SRAM through the read select to T
+gains the lead. The check of the clock tree judges the lead at TT and holds it
+to 55 +- 15 ps. Register clock slew stays under 60 ps at TT.
 
 SRAM clock branch
 ~~~~~~~~~~~~~~~~~
@@ -855,26 +862,42 @@ therefore clocks the SRAMs from a branch of their own:
   within the tree's slew aim (an ``ICGx2`` there read 160 ps).
 - The gates' clock pins are taken off the clock before the register tree is
   built. Afterwards a root buffer (``sram_clock_root``, ``BUFx12f``) on the
-  clock port net, beside the register tree's root, drives a tree that the tree
-  builder makes over the sixteen gate clock pins alone, with the register
-  tree's buffers and slew aim. No register tree net carries branch wire.
+  clock port net drives a tree that the tree builder makes over the sixteen
+  gate clock pins alone, with the register tree's buffers and slew aim. The
+  clock port is on the west edge (y = 219 um) and the register tree's root
+  buffer stands at it, so the branch root does too, and the 190 um from there
+  to the branch's first buffer near the die centre is buffered like any
+  other long tree net (below). No register tree net carries branch wire.
 - The lead is made at the root. Buffers (``sram_clock_delay_N``, ``BUFx4f``,
   about 15 ps each at SS) go in between the port and the root one at a time
-  until the SRAM mean at SS lies within half a stage of the register mean less
-  80 ps. The stages sit together at the root, so every SRAM gets the same
-  delay and the spread over the sixteen is the branch tree's skew. Root and
-  stages are kept from resizing and from threshold recovery.
+  until the SRAM mean at SS lies within half a stage of the target. The
+  stages sit together at the root, so every SRAM gets the same delay and the
+  spread over the sixteen is the branch tree's skew.
+- The tree step works on estimated wires, which read the lead 13 to 20 ps
+  shorter than extraction (runs K9 and K10), so it aims that much short. The
+  ECO stage then measures the lead on the extracted layout and adds or
+  removes whole stages at the root to bring the SRAM mean at SS within half
+  a stage of the register mean less 75 ps. The new nets are routed there with
+  the ECO's other changes.
+- Gates, root, stages and branch buffers keep their place and size: the
+  gates and the root and stages are kept from resizing, and threshold recovery
+  leaves every clock buffer alone.
 - Both the branch and the register tree are clock buffers on the same wire,
-  so the lead follows the corner. A trial of the tree step on K8's
-  placement gave 78 to 84 ps at SS and 42 to 48 ps at FF (0.55 of SS), so the
-  aim at SS is 80 ps, and about 60 ps is expected at TT.
-- The slew aim of 62 ps at SS holds on every tree net, the branch and the
-  gated stubs included. The tree step prints the worst slew on the register
-  tree and on the branch at SS.
+  so the lead follows the corner: run K10 read 58 to 67 ps at SS, 45 to 53 ps
+  at TT and 37 to 44 ps at FF on the extracted layout.
+- The slew aim is 62 ps at SS on every tree net, the register tree, the
+  branch and the gated stubs included (the block's tree aims at 70 ps). The
+  tree builder holds it at register pins only, and its upper nets ran 100 to
+  118 ps (run K9). A tree net over the aim whose loads are clock cells gets a
+  repeater in front of each load, halfway along its wire, so that siblings
+  gain the same delay, and a leaf over the aim gets the next larger buffer.
+  The tree step prints the worst slew on the register tree and on the branch
+  at SS, after the branch is built and after repair.
 - A gate's enable (``sram_enable`` and row bit 11) is the macro's own enable
-  input. The gate samples it one gate delay (about 25 ps) ahead of the macro,
-  with a setup about 20 ps below the macro's 50 ps, so it has the same budget
-  as the macro's inputs. Being clocked ahead of the registers helps its hold.
+  input. The ``ICGx5`` needs 46 to 57 ps of setup at SS, about the macro's
+  50 ps, and samples one gate delay (about 25 ps) ahead of the macro, so its
+  enable has about 25 ps less than the macro's inputs. It is a timed endpoint
+  like any other. Being clocked ahead of the registers helps its hold.
 - In scan shift the test enable holds every gate open, so the SRAMs are
   clocked at every shift cycle. Their contents are not scanned, and what the
   shifting bank registers write into them is don't-care. In capture and in
