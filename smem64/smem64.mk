@@ -60,6 +60,39 @@ smem64-check-own-bad: smem64-eco
 
 .PHONY: smem64-check-own smem64-check-own-bad
 
+# CUTS THROUGH THE BANDS
+# Vertical cuts across the middle band and the two return bands on the global
+# route's guides, with the gcell edges over capacity in each band. The
+# placement's table covers the SRAM rows only.
+SMEM64_BAND_CUT = $(SMEM64_BUILD)/band_cut.txt
+smem64_band_cut = GRADE=$(SMEM64_FOLDER) BAND_CUT_CONGESTION=$(SMEM64_PNR_DIR)/5_route_congestion.rpt $(PNR_RUN) flow/band_cut.tcl
+
+smem64-band-cut: PNR_THREADS = 4
+smem64-band-cut: smem64-route
+	@BAND_CUT_DB=$(SMEM64_PNR_DIR)/5_route_global.odb BAND_CUT_REPORT=$(SMEM64_BAND_CUT) $(smem64_band_cut) \
+	    > $(SMEM64_BUILD)/band_cut.log 2>&1 || { tail -20 $(SMEM64_BUILD)/band_cut.log; exit 1; }
+	@cat $(SMEM64_BAND_CUT)
+
+# A missing database, one without global routes and settings whose SRAM is not
+# in the layout must each stop the report with its own message.
+smem64-band-cut-bad: PNR_THREADS = 4
+smem64-band-cut-bad: smem64-route
+	@mkdir -p $(SMEM64_BUILD)/bad
+	@for case in "$(SMEM64_PNR_DIR)/missing.odb:$(SMEM64_FOLDER):cannot read" \
+	        "$(SMEM64_PNR_DIR)/2_pdn.odb:$(SMEM64_FOLDER):no global route guides" \
+	        "$(SMEM64_PNR_DIR)/5_route_global.odb:tests/cases/band_cut_no_sram:no fakeram_missing"; do \
+	    database=$${case%%:*}; rest=$${case#*:}; folder=$${rest%%:*}; message=$${rest#*:}; \
+	    if GRADE=$$folder BAND_CUT_DB=$$database BAND_CUT_REPORT=$(SMEM64_BUILD)/bad/band_cut.txt \
+	            $(PNR_RUN) flow/band_cut.tcl > $(SMEM64_BUILD)/bad/band_cut.log 2>&1; then \
+	        echo "band cut: passed on $$database with $$folder, but must fail"; exit 1; \
+	    fi; \
+	    grep -q "band cut: $$message" $(SMEM64_BUILD)/bad/band_cut.log \
+	        || { tail -5 $(SMEM64_BUILD)/bad/band_cut.log; echo "band cut: $$database did not stop with \"$$message\""; exit 1; }; \
+	    echo "band cut: $$(basename $$database) with $$folder stopped on \"$$message\", as it must"; \
+	done
+
+.PHONY: smem64-band-cut smem64-band-cut-bad
+
 # HAND-OFF VIEWS
 # The derivative has an abstract and pin order of its own, committed with its
 # timing models in views/smem64. The top may place it in any of the four

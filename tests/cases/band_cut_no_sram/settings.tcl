@@ -1,0 +1,2 @@
+source smem64/settings.tcl
+set sram_master fakeram_missing
