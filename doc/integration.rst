@@ -257,14 +257,138 @@ Derivative smem64
 
 ``smem64`` is the function of release 1.2 with 64 KB in sixteen SRAMs, in two
 rows of eight, on a die of 291.816 x 243.000 um. It is a block of its own,
-with its own abstract, pin order and timing models (``views/smem64``), and
-the top may place it in R0, MX, MY or R180.
+with its own abstract, pin order and timing models (``views/smem64``), built
+by ``make smem64-views`` into ``build/smem64/views``. The clocks, port budgets
+and resets are those of the block (sections Clocks, Port budgets and Resets
+and flow control above), and the constraints are ``constraints/smem64_func.sdc`` and
+``constraints/smem64_shift.sdc``. The committed timing models are those of
+run K8, and the pin order of run K10 equals the committed one for all 6,569
+signal pins.
 
-The grid is the block's (M5, M6 and M7 straps, nothing above M7), fed at 99
-points a rail (11 columns by 9 rows) that the abstract gives as supply pins.
-The straps and feeds of a mirrored copy are the mirror of those in R0, so a
-top that runs its grid on the block's pitch must check each orientation that
-it uses against the table below.
+Orientations
+~~~~~~~~~~~~
+
+The top may place the block in R0, MX, MY or R180. Every signal pin is on M4
+(west and east) or M5 (north and south), no pin lies over the keep-out on any
+layer, and the width and the height are each 24 nm more than a multiple of
+48 nm. So with the lower left corner of the placed copy at a multiple of
+0.048 um in x and y, every signal pin lands on the top's M4 and M5 tracks in
+each of the four orientations.
+
+``make smem64-check-top`` places the abstract and the timing models in an
+empty top in all four orientations, with the corner at (8.640, 8.640) um,
+routes a sample of 47 nets from every edge in detail, and compares the port
+arcs at the top with the block's models within 10 ps:
+
+======  ==========================================  ======================================
+Run     Pins on track and detailed route            Port arcs against the models
+======  ==========================================  ======================================
+K8      every pin on track, 47 nets clean, in each  806 arcs over 10 ps, up to 19.6 ps
+        orientation                                 (fail)
+K10     to be filled from the closure run           to be filled from the closure run
+======  ==========================================  ======================================
+
+The K8 arc differences follow its slow register tree, which the models carry
+as clock latency.
+
+Pin order
+~~~~~~~~~
+
+``views/smem64/smem64.pins`` lists every pin as edge, layer, offset and name.
+Offsets are the pin centres in um with the block in R0, from the west end of
+the north and south edges and from the south end of the west and east edges.
+Buses follow bit order, and each group's pins are spread evenly over the free
+tracks of its stretch. The valid and ready pins of ``cpw_`` and ``tst_`` sit at
+the north end of their group, next to the hub's ready logic.
+
+=====  =====  ===========  =====  ================  =============================================
+Edge   Layer  Group        Pins   Offsets (um)      Order along the edge
+=====  =====  ===========  =====  ================  =============================================
+North  M5     ``q0_``      1026   1.260 to 145.356  valid, ready, data
+North  M5     ``q1_``      1026   146.460 to        valid, ready, data, ending about 1 um short
+                                  275.724           of the keep-out
+South  M5     ``q2_``      1026   1.260 to 145.356  valid, ready, data
+South  M5     ``q3_``      1026   146.460 to        valid, ready, data
+                                  290.748
+West   M4     ``cpw_``     1122   1.116 to 217.308  row, data, valid, ready
+West   M4     ``clk``      1      219.180           just above the north SRAM row
+West   M4     ``rst_n``    1      219.660
+West   M4     ``req_``     101    221.052 to        valid, ready, row, quadrant, transpose
+                                  241.884
+East   M4     ``tst_``     1122   1.068 to 203.628  row, data, valid, ready
+East   M4     ``scan_``    35     204.732 to        ``scan_en``, ``scan_in``, ``scan_out``
+                                  210.924
+East   M4     ``pclk``     1      212.076
+East   M4     ``presetn``  1      212.268
+East   M4     ``apb_``     81     212.460 to        psel, penable, pwrite, paddr, pwdata,
+                                  226.908           prdata, pready, pslverr
+=====  =====  ===========  =====  ================  =============================================
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+As on the block, the port budgets count from the mean arrival of the clock at
+the registers, so the top must balance its registers at the block's ports to
+that latency. The constraints take the mean at a reference pin, the clock pin
+of the ungated register whose arrival lies nearest the mean at all corners
+(``constraints/clock_reference.tcl``). A port path that reaches a gate's
+enable would otherwise gate the clock ahead of its own reference. The pin
+can change with every layout. On K10 it was ``g_bank[5].u_bank.replay_data[50]``
+for ``clk`` and ``u_regs.read_data[28]`` for ``pclk``.
+
+Insertion delay of ``clk`` on the routed, extracted layout of K10 at TT
+(clock report), midway between the early and late arrivals:
+
+=====================  =========  ============  ========  ============  =======
+Pins                   Count      Min (ps)      Mean      Max (ps)      Spread
+                                                (ps)                    (ps)
+=====================  =========  ============  ========  ============  =======
+registers              17,612     248.7         265.4     288.4         39.6
+behind a clock gate    16,235     248.7         265.2     288.4         39.6
+without a gate         1,377      250.7         267.4     275.8         25.1
+=====================  =========  ============  ========  ============  =======
+
+The SS and FF figures come from ``make smem64-clock-report`` on the same
+layout and were not taken on K10. ``pclk`` reaches its 44 registers through a
+tree of its own (seven buffers on three levels on K10).
+
+SRAM clock branch
+~~~~~~~~~~~~~~~~~
+
+The sixteen SRAMs are clocked from a branch of their own, which starts at the
+``clk`` port beside the register tree's root. A chain of delay buffers
+(``sram_clock_delay_N``, three on K10) feeds a root buffer
+(``sram_clock_root``), a small tree and a clock gate beside each macro. The
+chain sets how far the SRAM clock runs ahead of the register mean, which keeps
+the SRAM inputs nearly free of hold cells. On K10 the SRAM clock pins were
+45.0 to 53.0 ps ahead of the register mean at TT, within the 55 +- 15 ps
+that the project's clock check holds at TT. The port budgets count from the
+registers, not from the SRAMs, so the top does not balance to the SRAM
+branch.
+
+Supply and IR drop
+~~~~~~~~~~~~~~~~~~
+
+The grid is the block's (Power grid, above) on the derivative's die, with no
+layer above M7. Each rail is fed at 99 points on its M7 straps, in 11 columns
+and 9 rows, at most 28.0 um apart across and 27.0 um along the straps (grid
+stage of K10), and the abstract gives these points as the supply pins.
+
+===========================  ======================  ======  ====
+Figure                       Value                   Limit   Run
+===========================  ======================  ======  ====
+workload power (sign-off)    108 mW                  120.0   K8
+static IR drop               1.49%                   2.5%    K7
+static IR drop               passed, figure not      2.5%    K8
+                             recorded
+===========================  ======================  ======  ====
+
+The power and the IR figures count each of the sixteen SRAMs at the
+specification's 3 mW, an assumed figure, so the IR figures are estimates. As
+on the block, the top's drop adds to the block's, and the compute unit must
+share the 2.5% between the two levels. A mirrored copy presents its straps
+and feeds at mirrored places, which the next subsection lists for each
+orientation.
 
 .. generated by flow/grid_orientations.py, begin
 
@@ -343,3 +467,14 @@ R180         VDD 0.544 west, VSS 0.736 east  VDD 1.040 north, VSS 2.320 north  o
   top built for R0.
 
 .. generated by flow/grid_orientations.py, end
+
+Open items
+~~~~~~~~~~
+
+- The top fit was not run on K10, and K8's failed on the port arcs (above).
+- The SS and FF insertion delays of K10 are not taken.
+- No top has been built with a mirrored copy. A top whose M7 grid meets the
+  block's straps or feeds on the pattern of R0 would join VDD to VSS at an MY
+  or R180 copy, so its grid there must follow the tables above.
+- IR drop is static, with the SRAM power assumed. No dynamic drop or
+  electromigration was checked.
