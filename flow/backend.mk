@@ -4,7 +4,7 @@ BACKEND_INPUTS = flow/settings.tcl flow/settings_backend.tcl $(GRADE_SETTINGS) f
     $(FUNC_SDC) constraints/clock_reference.tcl /opt/signoff/sdc.tcl $(TECH_OUTPUTS)
 
 # CLOCK TREE, PORT BUFFERS, REPAIR
-CTS_INPUTS = flow/cts.tcl flow/clock_gates.tcl flow/hold_chains.tcl flow/scan.tcl flow/hold_report.tcl flow/hold_classes.tcl tools/backend.mk $(BACKEND_INPUTS) $(PNR_DIR)/3_place.odb
+CTS_INPUTS = flow/cts.tcl flow/sram_branch.tcl flow/clock_repeaters.tcl flow/clock_gates.tcl flow/hold_chains.tcl flow/scan.tcl flow/hold_report.tcl flow/hold_classes.tcl tools/backend.mk $(BACKEND_INPUTS) $(PNR_DIR)/3_place.odb
 
 $(PNR_DIR)/4_cts.inputs: $(PNR_DIR)/3_place.odb always-check
 	$(call hash_inputs,$(CTS_INPUTS))
@@ -44,7 +44,7 @@ final: $(PNR_DIR)/6_final.gds
 # ECO
 # Repairs the last violations on the extracted final layout, routes the
 # touched nets again and writes its own database, DEF and GDS.
-ECO_INPUTS = flow/eco.tcl flow/hold_chains.tcl flow/vt_recovery.tcl flow/stream_gds.py $(BACKEND_INPUTS) $(CELL_GDS) $(PNR_DIR)/6_final.odb
+ECO_INPUTS = flow/eco.tcl flow/sram_branch_tune.tcl flow/hold_chains.tcl flow/vt_recovery.tcl flow/stream_gds.py $(BACKEND_INPUTS) $(CELL_GDS) $(PNR_DIR)/6_final.odb
 
 $(PNR_DIR)/7_eco.inputs: $(PNR_DIR)/6_final.gds always-check
 	$(call hash_inputs,$(ECO_INPUTS))

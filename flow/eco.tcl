@@ -58,6 +58,10 @@ proc snapshot {} {
 remove_fillers
 lassign [snapshot] cells_before nets_before
 global_route -start_incremental
+if {$sram_clock_branch} {
+    source flow/sram_branch_tune.tcl
+    tune_sram_branch "eco start"
+}
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin

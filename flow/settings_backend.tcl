@@ -26,6 +26,18 @@ set clock_gate_sizes {16 ICGx2_ASAP7_75t_L 64 ICGx5_ASAP7_75t_L}   ;# most flops
 set sram_clock_lead 50               ;# ps ahead of the register mean, the SRAM's hold
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set sram_tap_wire_cost 0.25          ;# ps of lead that one um of extra wire to a tap is worth
+set clock_slew_aim 62.0              ;# ps at SS on every tree net where repeaters are used
+set clock_repeater BUFx12f_ASAP7_75t_L
+set clock_repeater_fanout 12
+set clock_gate_sizes_up {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set clock_buffer_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set sram_clock_branch 0              ;# 1: SRAM gates on a branch of their own from the clock port
+set sram_gate_gap 0.5                ;# um between an SRAM's clock pin edge and its gate
+set sram_gate_master ICGx5_ASAP7_75t_L
+set sram_delay_buffer BUFx4f_ASAP7_75t_L
+set sram_delay_stages_most 8          ;# a bound on the chain, in case the branch arrives late
+set sram_delay_stage_ps 15.0          ;# ps of one chain stage at SS, for the retune on global routes
+set sram_lead_extraction_gain 0.0       ;# ps that the lead gains from the tree step to extraction
 
 # REPAIR AFTER THE TREE
 set setup_margin 10                  ;# ps
