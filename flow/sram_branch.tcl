@@ -79,7 +79,7 @@ while {1} {
     }
     set index [llength $stages]
     set stage [odb::dbInst_create $block $delay_master sram_clock_delay_$index]
-    set stage_net [odb::dbNet_create $block sram_clock_delay_$index]
+    set stage_net [odb::dbNet_create $block sram_clock_chain_$index]
     $stage_net setSigType CLOCK
     set feed [[[lindex [concat $branch_root $stages] end] findITerm A] getNet]
     [[lindex [concat $branch_root $stages] end] findITerm A] disconnect

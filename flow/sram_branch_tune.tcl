@@ -72,11 +72,11 @@ proc tune_sram_branch {stage_name} {
     set master [[ord::get_db] findMaster $::sram_delay_buffer]
     set next [llength $stages]
     for {set index 0} {$index < $count} {incr index} {
-        while {[$::block findInst sram_clock_delay_$next] ne "NULL"} {
+        while {[$::block findInst sram_clock_delay_$next] ne "NULL" || [$::block findNet sram_clock_chain_$next] ne "NULL"} {
             incr next
         }
         set stage [odb::dbInst_create $::block $master sram_clock_delay_$next]
-        set net [odb::dbNet_create $::block sram_clock_delay_$next]
+        set net [odb::dbNet_create $::block sram_clock_chain_$next]
         $net setSigType CLOCK
         set touched [$first isDoNotTouch]
         $first setDoNotTouch 0
