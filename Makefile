@@ -171,36 +171,41 @@ include smem64/smem64.mk
 include model/model.mk
 
 # SIGN-OFF
-# Rebuilds every stage that is out of date: release 1.1, its ECO of 1.2 and
-# speed grade 1200. The sign-offs of 1.1 and 1.2 then run side by side, and
-# that of the grade after them, followed by the project's own checks on each
-# layout. Every part runs even when another fails. The runs' time and
-# peak memory go to build/signoff.time, build/eco1/signoff.time and
-# build/g1200/signoff.time. A sign-off at five jobs took up to 18 GB, and
-# three side by side ran the machine's 47 GB out of memory (run R13).
+# Rebuilds every stage that is out of date: release 1.1, its ECO of 1.2,
+# speed grade 1200 and the derivative smem64. The sign-offs run two at a
+# time, so that the machine's memory holds: 1.1 and 1.2 side by side, then
+# the grade beside the derivative. A sign-off at five jobs took up to 18 GB
+# (the derivative's 10.4 GB), and three side by side ran the machine's 47 GB
+# out of memory (run R13). The project's own checks on each layout follow.
+# Every part runs even when another fails. Time and peak memory go to
+# signoff.time in each configuration's build folder.
 SIGNOFF_JOBS ?= 5
-SIGNOFF_LAST_JOBS ?= 10
 SIGNOFF_ARGS ?=
 
 # $(1) configuration, $(2) folder for its log, status and time, $(3) jobs
 signoff_run = /usr/bin/time -v -o $(2)/signoff.time signoff run signoff/$(1).toml -j $(3) $(SIGNOFF_ARGS) \
     > $(2)/signoff.log 2>&1; echo $$? > $(2)/signoff.status
 
-signoff: $(PNR_DIR)/7_eco.gds views eco-views eco-sources grade-views grade-sources
+signoff: $(PNR_DIR)/7_eco.gds views eco-views eco-sources grade-views grade-sources smem64-views smem64-sources
 	@status=0; \
 	$(MAKE) --no-print-directory eco-final || status=1; \
 	$(MAKE) --no-print-directory grade-final || status=1; \
+	$(MAKE) --no-print-directory smem64-final || status=1; \
 	( $(call signoff_run,smem,$(BUILD),$(SIGNOFF_JOBS)) ) & \
 	( $(call signoff_run,smem_eco1,$(ECO_DIR),$(SIGNOFF_JOBS)) ) & \
 	wait; \
-	$(call signoff_run,smem_1200,$(GRADE_BUILD),$(SIGNOFF_LAST_JOBS)); \
-	for folder in $(BUILD) $(ECO_DIR) $(GRADE_BUILD); do \
+	( $(call signoff_run,smem_1200,$(GRADE_BUILD),$(SIGNOFF_JOBS)) ) & \
+	( $(call signoff_run,smem64,$(SMEM64_BUILD),$(SIGNOFF_JOBS)) ) & \
+	wait; \
+	for folder in $(BUILD) $(ECO_DIR) $(GRADE_BUILD) $(SMEM64_BUILD); do \
 	    cat $$folder/signoff.log; \
 	    [ "$$(cat $$folder/signoff.status)" = 0 ] || status=1; \
 	done; \
 	$(MAKE) check-own || status=1; \
 	$(MAKE) eco-check-own || status=1; \
 	$(MAKE) grade-check-own || status=1; \
+	$(MAKE) smem64-check-own || status=1; \
+	$(MAKE) smem64-check-top || status=1; \
 	exit $$status
 
 .PHONY: signoff

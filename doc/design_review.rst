@@ -259,19 +259,19 @@ Q1        low       The outline rule grows the core until both      No change. T
                     residues hold, so utilization ends below 46%.   243.000 um, 1.201:1, 45.6%. The reviewer's      1 %, aspect 1.2 +- 0.01)
                                                                     smaller outline (289.224 um wide) is 1.190:1,
                                                                     not 1.2.
-Q2        medium    Near the hub the middle band carries three      The measured cut table covers the rows; the     Cut table of the placement and routing steps
-                    banks' nets and about 124 ``cpw_`` nets         bands are judged by the global route's          (runs/smem64.rst)
-                    against about 826 tracks, so the band, not the  overflow there. If a row or band overflows,
-                    return bands, overflows first.                  the middle band is widened first.
+Q2        medium    Near the hub the middle band carries three      Measured by cut at global route: the middle     ``make smem64-band-cut`` (runs/smem64.rst,
+                    banks' nets and about 124 ``cpw_`` nets         band's worst cut is 75.1%, and the north band   Middle band and mirrored copies)
+                    against about 826 tracks, so the band, not the  beside the hub is the fullest at 84.1%, routed
+                    return bands, overflows first.                  clean (run K12). No change.
 Q3        medium    The SLVT share has no estimate, and repair      The project's Vt check holds the share to 35%   ``smem64-check-own`` (``check-vt``)
                     may move paths to SLVT.                         on the routed layout.
 Q4        medium    The mapping of row bit 11 to SRAM, bank and     The interface document gives the map for every  Bench cases of the derivative (rows differing
                     word was not stated for every swizzle mode.     mode: bit 11 enters no swizzle and picks the    only in bit 11, read after write across rows
                                                                     SRAM; the word is row bits 10 to 3.             2,047 and 2,048, every mode over 4,096 rows)
-Q5        medium    A mirrored copy presents its M6 and M7 straps   Not changed in this pass. The feeds of a        Open (runs/smem64.rst)
-                    and feeds at mirrored places, which a top's     mirrored copy are the mirror of its feeds; the
-                    grid must meet.                                 integration note is to list them by
-                                                                    orientation.
+Q5        medium    A mirrored copy presents its M6 and M7 straps   The integration note lists the straps and       ``flow/grid_orientations.py`` on the closure
+                    and feeds at mirrored places, which a top's     feeds of each orientation: R0 and MX keep the   layout (doc/integration.rst, smem64)
+                    grid must meet.                                 M7 straps, MY and R180 put each 0.096 um east
+                                                                    of the other rail's R0 strap.
 Q6        medium    Depth 3 may cost throughput.                    The rule of the architecture note picks 3.      ``workload`` (``FIGURE`` lines), sign-off
                                                                     Throughput does not depend on the depth there,  ``goals``
                                                                     and the workload run measures it.

@@ -43,11 +43,20 @@ smem64-synth: $(SMEM64_SRC)/patched
 smem64-%: $(SMEM64_SRC)/patched $(TECH_DIR)/asap7_7m.lef
 	@$(smem64_make) $*
 
-.PHONY: smem64-sources smem64-synth
+# FINAL DEF
+# The flow keeps rebuilding the derivative's closure layout byte for byte.
+SMEM64_FINAL_SHA256 = 8d9fca792784b6cc9431ddf36bce1b54e3a4c940e40f0f9d82140bf10924c973
+
+smem64-final: smem64-eco
+	@echo "$(SMEM64_FINAL_SHA256)  $(SMEM64_PNR_DIR)/7_eco.def" | sha256sum --check --quiet \
+	    || { echo "smem64-final: $(SMEM64_PNR_DIR)/7_eco.def is not the derivative's closure layout"; exit 1; }
+	@echo "smem64-final: $(SMEM64_PNR_DIR)/7_eco.def is the derivative's closure layout"
+
+.PHONY: smem64-sources smem64-synth smem64-final
 
 # OWN CHECKS ON THE DERIVATIVE'S LAYOUT
 # The check benches take the derivative's top and row width, and the clock
-# check its SRAM lead at TT (70 ps at SS and about 45 ps at FF in the plan).
+# check its SRAM lead at TT (75 ps at SS and about 49 ps at FF in the plan).
 SMEM64_CHECK_DEFINES = SMEM_TOP=smem64 SMEM_ROW_BITS=96
 smem64_checks_make = $(smem64_make) CHECKS_DIR=$(SMEM64_BUILD)/checks FEEDS_CONFIG=signoff/$(SMEM64_NAME).toml \
     CLOCK_SRAM_LEAD=55 CLOCK_SRAM_LEAD_TOLERANCE=15 CHECKS_SIM_DEFINES="$(SMEM64_CHECK_DEFINES)"
