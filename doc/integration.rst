@@ -262,8 +262,8 @@ by ``make smem64-views`` into ``build/smem64/views``. The clocks, port budgets
 and resets are those of the block (sections Clocks, Port budgets and Resets
 and flow control above), and the constraints are ``constraints/smem64_func.sdc`` and
 ``constraints/smem64_shift.sdc``. The committed timing models are those of
-run K8, and the pin order of run K10 equals the committed one for all 6,569
-signal pins.
+run K13, the closure layout, whose abstract and pin order equal those
+committed before (6,569 signal pins).
 
 Orientations
 ~~~~~~~~~~~~
@@ -285,11 +285,15 @@ Run     Pins on track and detailed route            Port arcs against the models
 ======  ==========================================  ======================================
 K8      every pin on track, 47 nets clean, in each  806 arcs over 10 ps, up to 19.6 ps
         orientation                                 (fail)
-K10     to be filled from the closure run           to be filled from the closure run
+K13     every pin on track, 47 nets clean, in each  every arc within 6.64 ps (``scan_out[15]``
+        orientation                                 late output at SS in MX), pass
 ======  ==========================================  ======================================
 
-The K8 arc differences follow its slow register tree, which the models carry
-as clock latency.
+On K8 the model's ``clk`` pin carried 63.1 fF, because two SRAM tap buffers
+hung on the port's net, and the top's wire to it moved every clock arc. On
+K13 the pin is 3.8 fF. Note that 261 inputs carry 5 to 23 fF of the block's
+own wire (measured on K10), so a top that drives them from far away sees up
+to 12.3 ps more than the models at those pins.
 
 Pin order
 ~~~~~~~~~
@@ -333,38 +337,37 @@ that latency. The constraints take the mean at a reference pin, the clock pin
 of the ungated register whose arrival lies nearest the mean at all corners
 (``constraints/clock_reference.tcl``). A port path that reaches a gate's
 enable would otherwise gate the clock ahead of its own reference. The pin
-can change with every layout. On K10 it was ``g_bank[5].u_bank.replay_data[50]``
+can change with every layout. On K13 it is ``g_bank[4].u_bank.replay_data[122]``
 for ``clk`` and ``u_regs.read_data[28]`` for ``pclk``.
 
-Insertion delay of ``clk`` on the routed, extracted layout of K10 at TT
-(clock report), midway between the early and late arrivals:
+Insertion delay of ``clk`` at the 17,612 register clock pins of the routed,
+extracted closure layout K13 (``make smem64-clock-report``), midway between
+the early and late arrivals. The top must match the mean at each corner.
 
-=====================  =========  ============  ========  ============  =======
-Pins                   Count      Min (ps)      Mean      Max (ps)      Spread
-                                                (ps)                    (ps)
-=====================  =========  ============  ========  ============  =======
-registers              17,612     248.7         265.4     288.4         39.6
-behind a clock gate    16,235     248.7         265.2     288.4         39.6
-without a gate         1,377      250.7         267.4     275.8         25.1
-=====================  =========  ============  ========  ============  =======
+======  ========  =========  ========  =======
+Corner  Min (ps)  Mean (ps)  Max (ps)  Spread
+                                       (ps)
+======  ========  =========  ========  =======
+SS      334.9     357.2      384.5     49.7
+TT      252.2     269.0      292.0     39.7
+FF      205.4     219.3      240.2     34.7
+======  ========  =========  ========  =======
 
-The SS and FF figures come from ``make smem64-clock-report`` on the same
-layout and were not taken on K10. ``pclk`` reaches its 44 registers through a
-tree of its own (seven buffers on three levels on K10).
+``pclk`` reaches its 44 registers through a tree of its own (seven buffers on
+three levels).
 
 SRAM clock branch
 ~~~~~~~~~~~~~~~~~
 
 The sixteen SRAMs are clocked from a branch of their own, which starts at the
 ``clk`` port beside the register tree's root. A chain of delay buffers
-(``sram_clock_delay_N``, three on K10) feeds a root buffer
+(``sram_clock_delay_N``, three on K13) feeds a root buffer
 (``sram_clock_root``), a small tree and a clock gate beside each macro. The
 chain sets how far the SRAM clock runs ahead of the register mean, which keeps
-the SRAM inputs nearly free of hold cells. On K10 the SRAM clock pins were
-45.0 to 53.0 ps ahead of the register mean at TT, within the 55 +- 15 ps
-that the project's clock check holds at TT. The port budgets count from the
-registers, not from the SRAMs, so the top does not balance to the SRAM
-branch.
+the SRAM inputs nearly free of hold cells. On K13 the SRAM clock pins are
+65.2 to 72.5 ps ahead of the register mean at SS, 50.1 to 56.5 ps at TT and
+42.1 to 47.8 ps at FF. The port budgets count from the registers, not from
+the SRAMs, so the top does not balance to the SRAM branch.
 
 Supply and IR drop
 ~~~~~~~~~~~~~~~~~~
@@ -372,7 +375,7 @@ Supply and IR drop
 The grid is the block's (Power grid, above) on the derivative's die, with no
 layer above M7. Each rail is fed at 99 points on its M7 straps, in 11 columns
 and 9 rows, at most 28.0 um apart across and 27.0 um along the straps (grid
-stage of K10), and the abstract gives these points as the supply pins.
+stage of K13), and the abstract gives these points as the supply pins.
 
 ===========================  ======================  ======  ====
 Figure                       Value                   Limit   Run
@@ -395,12 +398,12 @@ orientation.
 Power grid by orientation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This subsection is generated from the final DEF of run K10, and is replaced as
+This subsection is generated from the final DEF of run K13, and is replaced as
 a whole by the command below. Positions are centres in um from the lower left
 corner of the copy as placed (W 291.816, H 243.000), so x becomes W - x in MY
 and R180 and y becomes H - y in MX and R180::
 
-    python3 flow/grid_orientations.py build/smem64/pnr/7_eco.def --run K10 --update doc/integration.rst
+    python3 flow/grid_orientations.py /var/cache/smem64-k13/pnr/7_eco.def --run K13 --update doc/integration.rst
 
 =====  ===  =====  =====  ======  ==================
 Layer  Net  Count  Width  Pitch   Centres in R0
@@ -471,8 +474,8 @@ R180         VDD 0.544 west, VSS 0.736 east  VDD 1.040 north, VSS 2.320 north  o
 Open items
 ~~~~~~~~~~
 
-- The top fit was not run on K10, and K8's failed on the port arcs (above).
-- The SS and FF insertion delays of K10 are not taken.
+- The top fit samples 47 pins. Input pins with 5 to 23 fF of the block's own
+  wire lie outside the models' accuracy by up to 12.3 ps (above).
 - No top has been built with a mirrored copy. A top whose M7 grid meets the
   block's straps or feeds on the pattern of R0 would join VDD to VSS at an MY
   or R180 copy, so its grid there must follow the tables above.

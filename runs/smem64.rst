@@ -297,21 +297,21 @@ than extraction (K9, K10). On K13 the tree step put two stages (lead 61 to
 Lead over the register   K8               K13             Plan
 mean (ps)
 =======================  ===============  ==============  ==============
-SS                       45 to 268        66.8 to 74.1    75
-TT                       87.9 (check)     51.3 to 57.7    about 60,
+SS                       45 to 268        65.2 to 72.5    75
+TT                       87.9 (check)     50.1 to 56.5    about 60,
                                                           check 55 +- 15
-FF                       25 to 185        43.1 to 48.8    about 49
+FF                       25 to 185        42.1 to 47.8    about 49
 Spread at SS             223              7.3
 =======================  ===============  ==============  ==============
 
-The corner figures are ``make smem64-clock-report`` on K12, which K13
-repeats but for the names of the chain's nets. The own clock check read
-59.4 ps at TT on K13 (60.7 ps on K12) and passed.
+The corner figures are ``make smem64-clock-report`` on K13. The own clock
+check, which takes the lead its own way, read 59.4 ps at TT on K13 (60.7 ps
+on K12) and passed.
 
 Register tree insertion
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make smem64-clock-report`` (K12, mean of early and late arrival at the
+``make smem64-clock-report`` (K13, mean of early and late arrival at the
 17,612 register clock pins):
 
 ======  ===============================  =========================
