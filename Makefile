@@ -176,8 +176,10 @@ include model/model.mk
 # time, so that the machine's memory holds: 1.1 and 1.2 side by side, then
 # the grade beside the derivative. A sign-off at five jobs took up to 18 GB
 # (the derivative's 10.4 GB), and three side by side ran the machine's 47 GB
-# out of memory (run R13). The project's own checks on each layout follow.
-# Every part runs even when another fails. Time and peak memory go to
+# out of memory (run R13). The own checks of 1.1 and 1.2 run beside the
+# second pair, and those of the grade and the derivative after it, one make
+# at a time, because makes side by side would race on the stages' input
+# hashes. Every part runs even when another fails. Time and peak memory go to
 # signoff.time in each configuration's build folder.
 SIGNOFF_JOBS ?= 5
 SIGNOFF_ARGS ?=
@@ -196,13 +198,13 @@ signoff: $(PNR_DIR)/7_eco.gds views eco-views eco-sources grade-views grade-sour
 	wait; \
 	( $(call signoff_run,smem_1200,$(GRADE_BUILD),$(SIGNOFF_JOBS)) ) & \
 	( $(call signoff_run,smem64,$(SMEM64_BUILD),$(SIGNOFF_JOBS)) ) & \
+	$(MAKE) check-own || status=1; \
+	$(MAKE) eco-check-own || status=1; \
 	wait; \
 	for folder in $(BUILD) $(ECO_DIR) $(GRADE_BUILD) $(SMEM64_BUILD); do \
 	    cat $$folder/signoff.log; \
 	    [ "$$(cat $$folder/signoff.status)" = 0 ] || status=1; \
 	done; \
-	$(MAKE) check-own || status=1; \
-	$(MAKE) eco-check-own || status=1; \
 	$(MAKE) grade-check-own || status=1; \
 	$(MAKE) smem64-check-own || status=1; \
 	$(MAKE) smem64-check-top || status=1; \
