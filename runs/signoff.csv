@@ -20,19 +20,19 @@ smem64,bench_cycles,5594
 smem64,bench_read_latency_cycles,7
 smem64,bench_read_tiles_per_kcycle,1000
 smem64,bench_write_tiles_per_kcycle,1000
-smem64,cell_area_um2,12171.7
+smem64,cell_area_um2,11955.6
 smem64,core_area_um2,70334.9
 smem64,die_area_um2,70911.3
 smem64,excepted_endpoints,792
 smem64,exceptions,10
-smem64,hold_slack_ns,0.011917
+smem64,hold_slack_ns,0.011815
 smem64,max_delays_ns,0.937
 smem64,period_ns,0.937
-smem64,power_mw,107.996
-smem64,setup_slack_ns,0.019644
+smem64,power_mw,108.192
+smem64,setup_slack_ns,0.020689
 smem64,synth_cells,48161
 smem64,timed_endpoints,84690
-smem64,wire_length_um,1.9717e+06
+smem64,wire_length_um,1.9713e+06
 smem_1200,bench_cycles,5089
 smem_1200,bench_read_latency_cycles,7
 smem_1200,bench_read_tiles_per_kcycle,1000
