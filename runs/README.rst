@@ -49,6 +49,12 @@ K5     (6)       3           ECO, GDS      +18.0   0        +12.2  0         0  
 K6     (6)       3           placement     -137.2  -1,356   +1.7   n/a       n/a    n/a     n/a                         smem64.rst
 K7     5efeeb1   3           sign-off      +9.3    0        +10.6  0         0      80,450  12,083 cells                smem64.rst
 K8     (7)       3           ECO, GDS      +22.3   0        +12.2  0         0      80,505  n/a                         smem64.rst
+K9     (8)       3           final         +19.7   0        +0.9   0         0      77,457  n/a                         smem64.rst
+K10    (8)       3           ECO, GDS      +23.0   0        +11.8  0         0      n/a     n/a                         smem64.rst
+K11    (8)       3           ECO, GDS      +23.1   0        +11.8  0         0      n/a     n/a                         smem64.rst
+K12    (8)       3           ECO, GDS      +22.2   0        +12.1  0         0      77,700  n/a                         smem64.rst
+K13    1c1ff27   3           ECO, GDS      +22.2   0        +12.1  0         0      77,700  n/a                         smem64.rst
+R14    1c1ff27   3           sign-off      +20.7   0        +11.8  0         0      77,700  11,956 cells                release_1_4.rst
 =====  ========  ==========  ============  ======  =======  =====  ========  =====  ======  ==========================  ==============================
 
 Runs F1 and F3 give the sign-off's worst setup (func, SS) and hold (FF), and
@@ -117,3 +123,16 @@ K3 (after global route) and K6 (at placement, ideal clocks, SS).
 
 (7) The commit that lands K8 with its sign-off record; runs/smem64.rst
 gives its sign-off figures.
+
+(8) Closure runs of the derivative (runs/smem64.rst, Closure), each the whole
+flow from the same placement with the clock plan's SRAM branch, before the
+commit that lands them: 12dd2a8 lands the flow of K11, f3bb248 and 1c1ff27
+that of K13. K9 stopped after the final stage (hold before the ECO), and K12
+differs from K13 only in the names of the chain's nets. K13 is the closure
+layout. Cells of K9 are the final stage's count, of K12 and K13
+``check-vt``'s.
+
+(9) R14 is the whole flow of the four layouts and their sign-offs from a
+clean clone of 1c1ff27 with ``--record``. Its row gives the derivative's
+sign-off figures (func at SS, FF) on the layout of K13.
+
