@@ -55,6 +55,7 @@ K11    (8)       3           ECO, GDS      +23.1   0        +11.8  0         0  
 K12    (8)       3           ECO, GDS      +22.2   0        +12.1  0         0      77,700  n/a                         smem64.rst
 K13    1c1ff27   3           ECO, GDS      +22.2   0        +12.1  0         0      77,700  n/a                         smem64.rst
 R14    1c1ff27   3           sign-off      +20.7   0        +11.8  0         0      77,700  11,956 cells                release_1_4.rst
+1.4    a7ff62f   3           release       +20.7   0        +11.8  0         0      77,700  11,956 cells                release_1_4.rst
 =====  ========  ==========  ============  ======  =======  =====  ========  =====  ======  ==========================  ==============================
 
 Runs F1 and F3 give the sign-off's worst setup (func, SS) and hold (FF), and
@@ -133,6 +134,7 @@ layout. Cells of K9 are the final stage's count, of K12 and K13
 ``check-vt``'s.
 
 (9) R14 is the whole flow of the four layouts and their sign-offs from a
-clean clone of 1c1ff27 with ``--record``. Its row gives the derivative's
-sign-off figures (func at SS, FF) on the layout of K13.
+clean clone of 1c1ff27 with ``--record``, and 1.4 the same from a clean clone
+of a7ff62f with ``--release``. Their rows give the derivative's sign-off
+figures (func at SS, FF) on the layout of K13.
 

@@ -259,7 +259,10 @@ K13    K12 with the chain's nets renamed           357        65-72     +22.2,  
 from the flow change a few minutes before the plan's section was committed,
 and served, like the trials of the tree step on K8's placement before it, to
 measure the branch. K10 to K13 follow the committed plan, and K13 is the
-closure layout (commit of this record).
+closure layout. Its sign-off in the record run R14 and the release run 1.4
+ended ``SIGNOFF PASS smem64`` with every goal met (setup +20.7 ps at SS,
+hold +11.8 ps at FF in both modes, 108.19 mW, 11,956 um2 of logic cells,
+70,911 um2 of die), see runs/release_1_4.rst.
 
 Tree-net slew
 ~~~~~~~~~~~~~

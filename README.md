@@ -21,36 +21,38 @@ mid-height, the hub between the second and third pair, the keep-out at the
 northeast corner and the M7 grid straps as vertical stripes. See also [G3 at
 full size](doc/images/routed.png), [the placed design](doc/images/placed.png),
 [the ECO patch of E8](doc/images/eco1_patch.png), [grade 1200, run
-H6](doc/images/g1200_routed.png) and [smem64, run K8](doc/images/smem64_routed.png).
+H6](doc/images/g1200_routed.png) and [smem64, run K13](doc/images/smem64_routed.png).
 
 ## Targets and results
 
-Each figure names its run ([runs/README.rst](runs/README.rst)). R11, R12 and
-R13 are the record runs of 1.1, 1.2 and 1.3, and the release runs read the
-same figures (`runs/signoff.csv`). G3, E8, H6 and K8 are the final layouts,
+Each figure names its run ([runs/README.rst](runs/README.rst)). Sign-off
+figures come from 1.4, the release run of commit a7ff62f
+([runs/release_1_4.rst](runs/release_1_4.rst)), which signs off all four
+configurations and reads the same figures as the record runs R11 to R14
+(`runs/signoff.csv`). G3, E8, H6 and K13 are the final layouts,
 measured by the project's own checks. Slacks are at SS unless marked.
 
 | Target | Specification | smem 1.1, 937 ps | smem_eco1 1.2, 937 ps | smem_1200 1.3, 833 ps | smem64 1.4, 937 ps |
 |---|---|---|---|---|---|
-| Setup after placement, ideal clocks | no worse than -47 ps | +9.2 ps (T2) | +9.2 ps (T2) | -23.2 ps (H6) | +36.5 ps (K8) |
-| Setup at sign-off (func) | no negative slack with 5% OCV and 30 ps uncertainty (releases keep +20 ps) | +26.3 ps (R11) | +26.1 ps (R12) | +27.7 ps (R13) | +19.6 ps (K8) |
-| Hold at sign-off (FF) | no negative slack at SS, TT and FF with 8 ps uncertainty (releases keep +8 ps at FF) | +12.4 ps (R11) | +12.4 ps (R12) | +11.5 ps (R13) | +11.9 ps (K8) |
-| Workload power at SS, SRAMs at 3 mW | 85.0 mW (1.1 and 1.2), 100.0 mW (grade), 120.0 mW (smem64) | 83.9 mW (R11) | 83.3 mW (R12) | 95.3 mW, SRAMs at 3.4 mW (R13) | 108 mW (K8) |
-| Logic cell area | 12,600 um2 (1.1 and 1.2), 13,500 um2 (grade, smem64) | 12,482 um2 (R11) | 12,547 um2 (R12) | 12,536 um2 (R13) | 12,172 um2 (K8) |
-| Read and write throughput, read latency | 1000 tiles each in 1,000 cycles, at most 8 cycles | 1000, 1000, 7 (R11) | 1000, 1000, 7 (R12) | 1000, 1000, 7 (R13) | 1000, 1000, 7 (K8) |
-| Instances after synthesis | about 50,000 (`QUEUE_DEPTH` 2 to 5) | 50,786 (synthesis of 93fb3f6) | 50,446 (synthesis of the patched RTL) | 50,082 (R13) | 48,161 (K8) |
-| Outline | 1.2 : 1, 46% at floorplan | 238.788 x 198.990 um, 46.0% (G3) | the same (E8) | the same (H6) | 291.816 x 243.000 um, 45.6%, 1.201 : 1 (K8) |
-| Die area at RTL freeze | 47,520 um2 (smem64: 70,912 um2) | 47,516 um2 (R11) | 47,516 um2 (R12) | 47,516 um2 (R13) | 70,911 um2 (K8) |
-| Keep-out of 15 x 15 um at the northeast corner, top layers | no cells and no M1 to M5 in it, no shape on M8, M9, V7, V8 | held, none (G3) | held, none (E8) | held, none (H6) | held, none (K8) |
-| Worst vertical cut through an SRAM row | under 70% of M4 and M6 tracks | 67.6% at placement (T2) | 67.6% at placement (T2) | 75.5% at placement (H6) | 65.7% at placement (K8) |
-| Static IR drop, estimate at 3 mW per SRAM | at most 2.5% per rail | VDD 1.72% (10.8 mV), VSS 1.65% (10.4 mV) (R11) | worst rail 1.71% (10.8 mV) (R12) | VDD 1.95% (12.3 mV), VSS 1.74% (11.0 mV), SRAMs at 3.4 mW (R13) | passed, not recorded (K8); 1.49% (K7) |
-| Register clock slew at TT | at most 60 ps | 54.6 ps (G3) | 54.6 ps (E8) | 55.5 ps (H6) | 47.4 ps (K8) |
-| Electrical | slew and load within their limits | pass (R11) | pass (R12) | pass (R13) | fail, SRAM tap slew 624 ps at SS against 320 ps (K8) |
-| SLVT share | at most 35% of cells | 1.2% (G3) | 1.6% (E8) | 10.8% (H6) | 1.4% (K8) |
-| Grid share of M6 and M7, M7 feed spacing (VDD, VSS) | at most 15%, 40%, 40 um | 13.1%, 33.8%, 28.2 and 28.5 um (G3) | 13.1%, 33.8%, 28.2 and 28.5 um (E8) | 13.1%, 33.8%, 28.2 and 28.5 um (H6) | 12.9%, 33.8%, 28.2 and 28.5 um (K8) |
-| Scan | 16 chains on `clk`, one on `pclk` | 16 x 1,236 and 43 (G3) | 15 x 1,236, 1,300 and 44 (E8) | 16 x 1,240 and 44 (H6) | 17 chains, shift passes (K8) |
-| DRC | no marker beyond the rules that stock blocks break | 0 on 96 of 480 windows (R11) | 0 on 96 of 480 windows (R12) | 0 on 96 of 480 windows (R13) | passed (K8) |
-| Gate simulation, final netlist | every run from every start | 24 of 24 (R11) | 24 of 24 (R12) | 24 of 24 (R13) | passed (K8) |
+| Setup after placement, ideal clocks | no worse than -47 ps | +9.2 ps (T2) | +9.2 ps (T2) | -23.2 ps (H6) | +36.5 ps (K13) |
+| Setup at sign-off (func) | no negative slack with 5% OCV and 30 ps uncertainty (releases keep +20 ps) | +26.3 ps (1.4) | +26.1 ps (1.4) | +27.7 ps (1.4) | +20.7 ps (1.4) |
+| Hold at sign-off (FF) | no negative slack at SS, TT and FF with 8 ps uncertainty (releases keep +8 ps at FF) | +12.4 ps (1.4) | +12.4 ps (1.4) | +11.5 ps (1.4) | +11.8 ps (1.4) |
+| Workload power at SS, SRAMs at 3 mW | 85.0 mW (1.1 and 1.2), 100.0 mW (grade), 120.0 mW (smem64) | 83.9 mW (1.4) | 83.3 mW (1.4) | 95.3 mW, SRAMs at 3.4 mW (1.4) | 108.2 mW (1.4) |
+| Logic cell area | 12,600 um2 (1.1 and 1.2), 13,500 um2 (grade, smem64) | 12,482 um2 (1.4) | 12,547 um2 (1.4) | 12,536 um2 (1.4) | 11,956 um2 (1.4) |
+| Read and write throughput, read latency | 1000 tiles each in 1,000 cycles, at most 8 cycles | 1000, 1000, 7 (1.4) | 1000, 1000, 7 (1.4) | 1000, 1000, 7 (1.4) | 1000, 1000, 7 (1.4) |
+| Instances after synthesis | about 50,000 (`QUEUE_DEPTH` 2 to 5) | 50,786 (synthesis of 93fb3f6) | 50,446 (synthesis of the patched RTL) | 50,082 (1.4) | 48,161 (1.4) |
+| Outline | 1.2 : 1, 46% at floorplan | 238.788 x 198.990 um, 46.0% (G3) | the same (E8) | the same (H6) | 291.816 x 243.000 um, 45.6%, 1.201 : 1 (K13) |
+| Die area at RTL freeze | 47,520 um2 (smem64: 70,912 um2) | 47,516 um2 (1.4) | 47,516 um2 (1.4) | 47,516 um2 (1.4) | 70,911 um2 (1.4) |
+| Keep-out of 15 x 15 um at the northeast corner, top layers | no cells and no M1 to M5 in it, no shape on M8, M9, V7, V8 | held, none (G3) | held, none (E8) | held, none (H6) | held (1.4), none (K13) |
+| Worst vertical cut through an SRAM row | under 70% of M4 and M6 tracks | 67.6% at placement (T2) | 67.6% at placement (T2) | 75.5% at placement (H6) | 65.7% at placement (K13) |
+| Static IR drop, estimate at 3 mW per SRAM | at most 2.5% per rail | VDD 1.72% (10.8 mV), VSS 1.65% (10.4 mV) (1.4) | worst rail 1.71% (10.8 mV) (1.4) | VDD 1.95% (12.3 mV), VSS 1.74% (11.0 mV), SRAMs at 3.4 mW (1.4) | 1.25% (7.9 mV) (1.4) |
+| Register clock slew at TT | at most 60 ps | 54.6 ps (G3) | 54.6 ps (E8) | 55.5 ps (H6) | 46.7 ps (K13) |
+| Electrical | slew and load within their limits | pass (1.4) | pass (1.4) | pass (1.4) | pass (1.4) |
+| SLVT share | at most 35% of cells | 1.2% (G3) | 1.6% (E8) | 10.8% (H6) | 0.8% (K13) |
+| Grid share of M6 and M7, M7 feed spacing (VDD, VSS) | at most 15%, 40%, 40 um | 13.1%, 33.8%, 28.2 and 28.5 um (G3) | 13.1%, 33.8%, 28.2 and 28.5 um (E8) | 13.1%, 33.8%, 28.2 and 28.5 um (H6) | 12.9%, 33.8%, 28.2 and 28.5 um (K13) |
+| Scan | 16 chains on `clk`, one on `pclk` | 16 x 1,236 and 43 (G3) | 15 x 1,236, 1,300 and 44 (E8) | 16 x 1,240 and 44 (H6) | 17 chains, shift passes (K13) |
+| DRC | no marker beyond the rules that stock blocks break | 0 on 96 of 480 windows (1.4) | 0 on 96 of 480 windows (1.4) | 0 on 96 of 480 windows (1.4) | 0 on 150 of 750 windows (1.4) |
+| Gate simulation, final netlist | every run from every start | 24 of 24 (1.4) | 24 of 24 (1.4) | 24 of 24 (1.4) | 24 of 24 (1.4) |
 
 ## Status
 
@@ -59,12 +61,14 @@ measured by the project's own checks. Slacks are at SS unless marked.
 | `smem` 1.1 | 1f2cbad (tag `v1.1`) | G3, final DEF `185a85d4...1139e2` | `SIGNOFF PASS smem: 30 passed` |
 | `smem_eco1` 1.2 | 3a8be5e (local tag `v1.2`) | E8, final DEF `e6d2bb9b...cc20db` | `SIGNOFF PASS smem_eco1: 31 passed` |
 | `smem_1200` 1.3 | f589d68 | H6, final DEF `c4985932...bce950ad` | `SIGNOFF PASS smem_1200: 30 passed` |
-| `smem64` 1.4 | de2a8e9 | K8 | not signed off: `SIGNOFF FAIL smem64: 28 passed; failed: electrical` |
+| `smem64` 1.4 | a7ff62f (tag `v1.4`) | K13, final DEF `8d9fca79...24c973` | `SIGNOFF PASS smem64: 30 passed` |
 
-Releases 1.1, 1.2 and 1.3 are signed off under `--release` with every own
-check passing, and their final DEFs still rebuild byte for byte (`make
-eco-final grade-final`). The block's RTL is frozen at 93fb3f6, and that of
-smem64 at de2a8e9. To rebuild 1.1 alone, run `make signoff
+All four are signed off under `--release` with every own check passing, by
+one `make signoff SIGNOFF_ARGS=--release` from a clean clone of a7ff62f,
+which rebuilds the final DEFs of 1.1, 1.2 and 1.3 byte for byte and that of
+smem64 equal to its closure run K13 (`make eco-final grade-final
+smem64-final`). The block's RTL is frozen at 93fb3f6, and that of smem64 at
+de2a8e9. To rebuild 1.1 alone, run `make signoff
 SIGNOFF_ARGS=--release` in a clean clone of 1f2cbad (`v1.1`). The records are in
 [runs/](runs/README.rst).
 
@@ -81,8 +85,10 @@ lists the rest at its end):
 - 1.2: the floorplan check fails `chain_balance` and `chain_wiring` on the ECO layout, because chain 12 has 1,300 flip-flops and hold buffers sit on scan links. Scan shift passes on every chain.
 - 1.3: the worst vertical cut through the SRAM row reads 75.5% at placement against the plan's 70%. Global routing ended with no overflow and detailed routing with no violation.
 - 1.3: the grade's equality to 1.2 at the ports rests on a lock-step bench of 8 seeds, not a proof.
-- smem64: SRAM tap slew fails, the SRAM lead is 87.9 ps at TT against 55 +- 15 ps and port arcs at the top differ from the models by up to 19.6 ps, all from the way the tree hangs the gated SRAMs.
-- smem64: `QUEUE_DEPTH` 3 is kept although, with the SRAM clock gates, the nearest-50,000 rule now picks 4. CI has not run on de2a8e9.
+- smem64: the input ports keep 1,573 hold cells against the plan's 1,300 for both port classes, because the tool's hold repair pads ends that already meet its margin; a trial that repairs missed ends only and trims the rest reached 1,386 cells in all, with no hold margin to spare ([runs/smem64.rst](runs/smem64.rst)).
+- smem64: 261 input pins carry 5 to 23 fF of the block's own wire, so the top fit passes on its sample of 47 pins (6.64 ps) and would miss by up to 12.3 ps at the heaviest of them.
+- smem64: a copy in MY or R180 needs a top grid of its own on M7, because its straps fall 0.096 um off the other rail's R0 straps ([doc/integration.rst](doc/integration.rst)).
+- smem64: `QUEUE_DEPTH` 3 was chosen at the first synthesis and is kept; with the SRAM clock gates the nearest-50,000 rule would now pick 4.
 
 ## Building and testing
 
@@ -98,15 +104,15 @@ The test command is `.ci/run`, which installs what is missing and calls `make
 ci`. CI runs the sign-off's function checks of every configuration, the flow
 through placement, the early constraint check and the equivalence of the
 placed netlist for the block and smem64, the block's floorplan check and the
-documents check. `make signoff` rebuilds 1.1, 1.2 and the grade and runs
-their sign-offs and own checks (smem64: `make smem64-signoff`).
+documents check. `make signoff` rebuilds all four configurations and runs
+their sign-offs, two at a time, and their own checks.
 
 | Configuration | Make targets |
 |---|---|
 | `smem` 1.1 | `synth`, `place`, `eco`, `views`, `check-top`, `check-own`, `check-own-bad`, `equivalence`, `hold-buffers`, `clock-report`, `signoff` |
 | `smem_eco1` 1.2 | `eco-sources`, `eco-synth`, `eco-patch`, `eco1`, `eco-views`, `eco-check-own`, `eco-equivalence`, `eco-final`, `eco-drc-windows` |
 | `smem_1200` 1.3 | `grade-sources`, `grade-synth`, `grade-eco`, `grade-views`, `grade-check-own`, `grade-lockstep`, `grade-final` |
-| `smem64` 1.4 | `smem64-synth`, `smem64-eco`, `smem64-views`, `smem64-check-own`, `smem64-check-top`, `smem64-signoff` |
+| `smem64` 1.4 | `smem64-synth`, `smem64-eco`, `smem64-views`, `smem64-check-own`, `smem64-check-top`, `smem64-clock-report`, `smem64-band-cut`, `smem64-final`, `smem64-signoff` |
 | all | `check-docs`, `check-docs-bad`, `model` |
 
 `make views` builds the hand-off views of 1.1, 1.2 and the grade (GDS,
