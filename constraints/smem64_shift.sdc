@@ -8,8 +8,8 @@ set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 
 # SCAN ENABLE
-# Shift mode holds the scan enable high, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free, so that its paths to every scan flip-flop and
+# clock gate are timed against the shift clocks.
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -17,9 +17,12 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM has only a typical view, so it carries twice the usual derate.
+# The SRAM has only a typical view, so its delays and checks carry twice the
+# usual derate, each in the pessimistic direction.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -46,6 +49,15 @@ set_input_delay {*}$apb -max 5000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
+
+# SCAN ENABLE ON BOTH CLOCKS
+# The scan enable reaches registers of both clocks, so it has an input delay
+# on each. A delay given on one clock says nothing of the other clock's
+# registers, so those paths are left out.
+set_input_delay {*}$apb -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # CLOCK CROSSINGS
 # The clocks stay unrelated in shift mode, so the crossings keep their functional bound and

@@ -57,7 +57,7 @@ $(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(VIEWS_DIR)/inputs.sha256
 
 # CONSTRAINTS OF EACH MODE
 $(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc: $(VIEWS_DIR)/inputs.sha256
-	$(call views_session,constraints_$*,flow/views_sdc.tcl,VIEWS_MODE=$* VIEWS_MODE_SDC=$(VIEWS_SDC_$*))
+	$(call views_session,constraints_$*,flow/views_sdc.tcl,VIEWS_MODE=$* VIEWS_MODE_SDC="$(VIEWS_SDC_$*)")
 
 # COPIES
 # The three corners share one extraction, so the SPEF is copied once and linked.

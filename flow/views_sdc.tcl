@@ -20,10 +20,11 @@ foreach corner $views_corners {
 }
 
 # CONSTRAINTS OF THE MODE
-# The constraints are read as sign-off reads them: with the tree built and
-# the scan enable under the mode's case analysis.
+# The constraints are read as sign-off reads them, with the tree built.
 set ::clock_tree_built 1
-read_sdc $::env(VIEWS_MODE_SDC)
+foreach file $::env(VIEWS_MODE_SDC) {
+    read_sdc $file
+}
 set_propagated_clock [all_clocks]
 report_checks -path_delay min_max -format end -group_path_count 1
 
