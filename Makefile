@@ -167,20 +167,24 @@ include grade/grade.mk
 # DERIVATIVE SMEM64
 include smem64/smem64.mk
 
+# FUNCTIONAL ECO 2 OF EVERY CONFIGURATION
+include eco2/eco2.mk
+
 # PROTOCOL MODELS
 include model/model.mk
 
 # SIGN-OFF
-# Rebuilds every stage that is out of date: release 1.1, its ECO of 1.2,
-# speed grade 1200 and the derivative smem64. The sign-offs run two at a
-# time, so that the machine's memory holds: 1.1 and 1.2 side by side, then
-# the grade beside the derivative. A sign-off at five jobs took up to 18 GB
-# (the derivative's 10.4 GB), and three side by side ran the machine's 47 GB
-# out of memory (run R13). The own checks of 1.1 and 1.2 run beside the
-# second pair, and those of the grade and the derivative after it, one make
-# at a time, because makes side by side would race on the stages' input
-# hashes. Every part runs even when another fails. Time and peak memory go to
-# signoff.time in each configuration's build folder.
+# Rebuilds every stage that is out of date: the frozen layouts of release
+# 1.1, its ECO of 1.2, speed grade 1200 and the derivative smem64, then the
+# register crossing repair of each. The sign-offs judge the four repaired
+# layouts, two at a time, so that the machine's memory holds: 1.1 and 1.2
+# side by side, then the grade beside the derivative. A sign-off at five jobs
+# took up to 18 GB (the derivative's 10.4 GB), and three side by side ran the
+# machine's 47 GB out of memory (run R13). The own checks of 1.1 and 1.2 run
+# beside the second pair, and those of the grade and the derivative after it,
+# one make at a time, because makes side by side would race on the stages'
+# input hashes. Every part runs even when another fails. Time and peak memory
+# go to signoff.time in each configuration's folder.
 SIGNOFF_JOBS ?= 5
 SIGNOFF_ARGS ?=
 
@@ -188,26 +192,24 @@ SIGNOFF_ARGS ?=
 signoff_run = /usr/bin/time -v -o $(2)/signoff.time signoff run signoff/$(1).toml -j $(3) $(SIGNOFF_ARGS) \
     > $(2)/signoff.log 2>&1; echo $$? > $(2)/signoff.status
 
-signoff: $(PNR_DIR)/7_eco.gds views eco-views eco-sources grade-views grade-sources smem64-views smem64-sources
+signoff: $(foreach config,$(ECO2_CONFIGS),eco2-$(config)-views eco2-$(config)-sources)
 	@status=0; \
-	$(MAKE) --no-print-directory eco-final || status=1; \
-	$(MAKE) --no-print-directory grade-final || status=1; \
-	$(MAKE) --no-print-directory smem64-final || status=1; \
-	( $(call signoff_run,smem,$(BUILD),$(SIGNOFF_JOBS)) ) & \
-	( $(call signoff_run,smem_eco1,$(ECO_DIR),$(SIGNOFF_JOBS)) ) & \
+	( $(call signoff_run,smem,$(ECO2_DIR_smem),$(SIGNOFF_JOBS)) ) & \
+	( $(call signoff_run,smem_eco1,$(ECO2_DIR_smem_eco1),$(SIGNOFF_JOBS)) ) & \
 	wait; \
-	( $(call signoff_run,smem_1200,$(GRADE_BUILD),$(SIGNOFF_JOBS)) ) & \
-	( $(call signoff_run,smem64,$(SMEM64_BUILD),$(SIGNOFF_JOBS)) ) & \
-	$(MAKE) check-own || status=1; \
-	$(MAKE) eco-check-own || status=1; \
+	( $(call signoff_run,smem_1200,$(ECO2_DIR_smem_1200),$(SIGNOFF_JOBS)) ) & \
+	( $(call signoff_run,smem64,$(ECO2_DIR_smem64),$(SIGNOFF_JOBS)) ) & \
+	$(MAKE) eco2-smem-check-own || status=1; \
+	$(MAKE) eco2-smem_eco1-check-own || status=1; \
 	wait; \
-	for folder in $(BUILD) $(ECO_DIR) $(GRADE_BUILD) $(SMEM64_BUILD); do \
+	for config in $(ECO2_CONFIGS); do \
+	    folder=$(ECO2_BUILD)/$$config; \
 	    cat $$folder/signoff.log; \
 	    [ "$$(cat $$folder/signoff.status)" = 0 ] || status=1; \
 	done; \
-	$(MAKE) grade-check-own || status=1; \
-	$(MAKE) smem64-check-own || status=1; \
-	$(MAKE) smem64-check-top || status=1; \
+	$(MAKE) eco2-smem_1200-check-own || status=1; \
+	$(MAKE) eco2-smem64-check-own || status=1; \
+	$(MAKE) eco2-smem64-check-top || status=1; \
 	exit $$status
 
 .PHONY: signoff

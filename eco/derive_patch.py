@@ -23,7 +23,6 @@ MASK = (1 << PATTERN_BITS) - 1
 # difference could hide behind it.
 REUSE_MIN_ONES = 0.01
 
-ECO_PREFIX = "eco1_"
 
 
 # LIBERTY FUNCTIONS
@@ -266,6 +265,15 @@ class Netlist:
             else:
                 pins[pin] = unescape(net)
         self.instances[name] = (master, pins)
+
+    def rename(self, old, new):
+        master, pins = self.instances.pop(old)
+        self.instances[new] = (master, pins)
+        for net, driver in self.drivers.items():
+            if driver[0] == old:
+                self.drivers[net] = (new, driver[1])
+        for loads in self.loads.values():
+            loads[:] = [(new if instance == old else instance, pin) for instance, pin in loads]
 
     def kind(self, name):
         master = self.instances[name][0]
@@ -547,11 +555,31 @@ def main():
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--chains-out", required=True)
+    parser.add_argument("--prefix", default="eco1_", help="prefix of the names of new cells and nets")
     arguments = parser.parse_args()
 
     library = Library(arguments.liberty)
     database = Netlist(arguments.database_netlist, library)
     new = Netlist(arguments.new_netlist, library)
+
+    # Synthesis names a register after its signal and the kind of flip-flop
+    # that it inferred, so a register whose reset or enable changed comes back
+    # under another suffix. It keeps the name of the database.
+    def base_name(name):
+        return name.split("$", 1)[0]
+
+    database_by_base = defaultdict(list)
+    for name in database.instances:
+        if database.kind(name) == "register":
+            database_by_base[base_name(name)].append(name)
+    renamed = []
+    for name in sorted(new.instances):
+        if new.kind(name) != "register" or name in database.instances:
+            continue
+        matches = [other for other in database_by_base.get(base_name(name), []) if other not in new.instances]
+        if len(matches) == 1:
+            new.rename(name, matches[0])
+            renamed.append((name, matches[0]))
     constants = {f"port:{arguments.scan_enable}": 0}
     report = []
 
@@ -632,10 +660,10 @@ def main():
     rejected = []
 
     def new_net_name(net):
-        return ECO_PREFIX + "net_" + re.sub(r"[^A-Za-z0-9_]", "_", net).strip("_")
+        return arguments.prefix + "net_" + re.sub(r"[^A-Za-z0-9_]", "_", net).strip("_")
 
     def new_cell_name(name):
-        return ECO_PREFIX + re.sub(r"[^A-Za-z0-9_]", "_", name).strip("_")
+        return arguments.prefix + re.sub(r"[^A-Za-z0-9_]", "_", name).strip("_")
 
     added_set = set(added_registers)
 
@@ -893,6 +921,7 @@ def main():
         f"({sum(1 for value in removed.values() if value[1] == 'hold buffer')} hold buffers)",
         f"derive: anchor at ({anchor[0]:.1f}, {anchor[1]:.1f}) um, the mean place of the changed registers",
     ]
+    lines += [f"derive: register {first} of the new netlist stands for {second}" for first, second in renamed]
     lines += report
     lines.append("")
     lines.append("changed endpoints:")
@@ -910,7 +939,7 @@ def main():
     lines += [f"  {instance} {master} {kind}" for instance, (master, kind) in sorted(removed.items())]
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:6 + len(report)]))
+    print("\n".join(lines[:6 + len(renamed) + len(report)]))
 
 
 if __name__ == "__main__":
