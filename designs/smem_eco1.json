@@ -1,20 +1,20 @@
 {
   "top": "smem",
   "files": [
-    "build/eco1/src/rtl/smem_clock_gate.sv",
-    "build/eco1/src/rtl/smem_sync.sv",
-    "build/eco1/src/rtl/smem_sram.sv",
-    "build/eco1/src/rtl/smem_swizzle.sv",
-    "build/eco1/src/rtl/smem_intake.sv",
-    "build/eco1/src/rtl/smem_queue.sv",
-    "build/eco1/src/rtl/smem_issue.sv",
-    "build/eco1/src/rtl/smem_write_xbar.sv",
-    "build/eco1/src/rtl/smem_bank.sv",
-    "build/eco1/src/rtl/smem_read_xbar.sv",
-    "build/eco1/src/rtl/smem_transpose.sv",
-    "build/eco1/src/rtl/smem_return.sv",
-    "build/eco1/src/rtl/smem_regs.sv",
-    "build/eco1/src/rtl/smem.sv"
+    "build/eco2/smem_eco1/src/rtl/smem_clock_gate.sv",
+    "build/eco2/smem_eco1/src/rtl/smem_sync.sv",
+    "build/eco2/smem_eco1/src/rtl/smem_sram.sv",
+    "build/eco2/smem_eco1/src/rtl/smem_swizzle.sv",
+    "build/eco2/smem_eco1/src/rtl/smem_intake.sv",
+    "build/eco2/smem_eco1/src/rtl/smem_queue.sv",
+    "build/eco2/smem_eco1/src/rtl/smem_issue.sv",
+    "build/eco2/smem_eco1/src/rtl/smem_write_xbar.sv",
+    "build/eco2/smem_eco1/src/rtl/smem_bank.sv",
+    "build/eco2/smem_eco1/src/rtl/smem_read_xbar.sv",
+    "build/eco2/smem_eco1/src/rtl/smem_transpose.sv",
+    "build/eco2/smem_eco1/src/rtl/smem_return.sv",
+    "build/eco2/smem_eco1/src/rtl/smem_regs.sv",
+    "build/eco2/smem_eco1/src/rtl/smem.sv"
   ],
   "inc": [],
   "clocks": [
@@ -44,9 +44,9 @@
   "bench": {
     "top": "smem_tb",
     "files": [
-      "build/eco1/src/tb/fakeram_256x128.sv",
-      "build/eco1/src/tb/smem_ref.sv",
-      "build/eco1/src/tb/smem_tb.sv"
+      "build/eco2/smem_eco1/src/tb/fakeram_256x128.sv",
+      "build/eco2/smem_eco1/src/tb/smem_ref.sv",
+      "build/eco2/smem_eco1/src/tb/smem_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -68,7 +68,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco1/src/tb/smem_ref.sv",
+  "model": "build/eco2/smem_eco1/src/tb/smem_ref.sv",
   "macros": [
     "fakeram_256x128"
   ],

@@ -38,16 +38,16 @@ reason = "the APB slave starts an access in its setup phase on psel and register
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request", "u_regs.ack"]
-reason = "levels of the four-phase register handshake, each through a two-flop synchronizer"
+from = ["u_regs.request", "u_regs.ack", "u_regs.abandon", "u_regs.abandon_ack"]
+reason = "levels of the four-phase register handshake and of the handshake that an APB reset starts, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.request_index", "u_regs.request_write", "u_regs.request_data"]
-reason = "held stable by the APB side from before the request rises until the acknowledge falls, and read by the core only while the synchronized request is high"
+reason = "written by the APB side only when it starts a request, which waits until the acknowledge of the last request, the APB reset's abandon and its answer have all fallen, so they are held from before the request rises until the core can read none of them; the core reads them only while the synchronized request is high or while it holds a MODE write, which it drops when it sees an APB reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.core_data"]
 to = ["u_regs.read_data"]
-reason = "loaded by the core before it raises the acknowledge and held until the request falls, and captured by the APB side on the synchronized acknowledge"
+reason = "loaded by the core only when it takes a request, at the edge at which it raises the acknowledge for a read or before it raises it for a MODE write, and held until the next request, which cannot start before this acknowledge has fallen on the APB side; the APB side captures it only on the synchronized acknowledge of its own request, since no request starts while an abandoned handshake can still answer"
