@@ -50,14 +50,10 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
-# SCAN ENABLE ON BOTH CLOCKS
-# The scan enable reaches registers of both clocks, so it has an input delay
-# on each. A delay given on one clock says nothing of the other clock's
-# registers, so those paths are left out.
-set_input_delay {*}$apb -max 5000 -add_delay [get_ports scan_en]
-set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+# SCAN ENABLE ON PCLK
+# The scan enable has its budget on clk, so it reaches the pclk registers as a
+# crossing. Their bound is one shift period, in place of the crossings' own.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
 
 # CLOCK CROSSINGS
 # The clocks stay unrelated in shift mode, so the crossings keep their functional bound and
