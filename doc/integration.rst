@@ -75,7 +75,8 @@ as a layout of its own, for the same slot. For the top:
   ======  =====================  ====================  ====================
 
   That is 55 ps later than 1.1 at SS and 29 ps later at FF.
-- Read latency stays 7 cycles of ``clk`` at the ports, 5.8 ns at 833 ps.
+- Read latency stays 6 cycles of ``clk`` into an empty block (5.0 ns at
+  833 ps), and at most 8 with every return port ready.
 - The scan chains are 16 of 1,240 flip-flops on ``clk`` and one of 44 on
   ``pclk``, so ``scan_out[16]`` returns the shifted data true, as in 1.2. The
   order is in ``build/g1200/pnr/scan_chains.txt``.
@@ -207,7 +208,8 @@ Resets and flow control
   holds two tiles and a third tile for it has been read. No other quadrant
   receives a tile and no write completes until the port takes a tile. So one
   return port held low stalls every port, and a matrix unit must never wait
-  for one of its own tile stores to be accepted before it takes fragments.
+  for one of its own tile stores to be accepted, or for a tile of another
+  quadrant, before it takes fragments.
 - A conflict-free read returns within 8 cycles while every return port is
   ready. The block throttles ``req_ready`` to keep that bound.
 

@@ -21,6 +21,9 @@ Port         Dir    Description
 ``presetn``  in     APB reset, active low, synchronous to ``pclk``.
 ===========  =====  ========================================================
 
+``pclk`` may stop between register accesses once the power-up reset is
+done. Tile traffic and core resets do not need it.
+
 The core has one parameter, ``QUEUE_DEPTH`` (request queue entries, 2 to 5).
 It changes no behaviour described here except how many tiles can be waiting.
 
@@ -141,8 +144,9 @@ The block keeps one order, the acceptance order:
   all writes accepted before it, on either write port, and by no write
   accepted after it.
 - Read tiles are returned in acceptance order. Tiles for one quadrant leave its
-  port in that order. Tiles for different quadrants may be taken in any order
-  relative to each other, since each quadrant takes its own.
+  port in that order. A quadrant must take its tiles without waiting for a
+  tile of another quadrant, because a port with two tiles waiting stops the
+  whole block once a third tile for it has been read.
 
 Throughput and latency
 ----------------------
@@ -167,8 +171,10 @@ issuing in the current cycle still counts that cycle. The tiles counted are
 those in the port registers, one that moves into the queue at that edge
 included, and those in the request queue. Tiles accepted at the same edge as
 the read are behind it and do not count. Reads are
-accepted while ``W`` is at most 3, which leaves at most 2 cycles above the
-empty-block latency.
+accepted while ``W`` is at most 3 and the read port register is empty or moves
+into the queue at that edge. One port register moves at each edge, the oldest
+first, and only when the queue has room before the edge. The bound on ``W``
+leaves at most 2 cycles above the empty-block latency.
 
 Writes are limited only by space in the block. To keep writes from shutting
 reads out, a read that is refused (``req_valid`` high and ``req_ready`` low at
@@ -187,7 +193,8 @@ one tile per cycle.
 When a port has two tiles waiting and a third tile for that port has been
 read, the whole block stops: no other port receives a tile and no tile, read or
 write, issues until that port takes a tile. The sources keep being accepted
-until the block's queue fills. Nothing is lost or repeated. A quadrant that
+until the request queue (``QUEUE_DEPTH`` tiles) and the port registers (one
+tile for each source) are full, reads only while ``W`` is at most 3. Nothing is lost or repeated. A quadrant that
 waits for its own tile store to be accepted before it takes fragments can
 therefore deadlock the block, as the integration notes say.
 
@@ -227,14 +234,22 @@ must run on both releases can tell them apart by that error.
 
 Every register lives in the core domain. An access to one of the six
 addresses crosses to the core and back over a four-phase request and
-acknowledge handshake and completes with wait states, about 4 to 8 ``pclk``
-cycles. An access to any other address completes without wait states, with
+acknowledge handshake and completes with wait states. At the rated clocks an
+access made with at least one idle ``pclk`` cycle before it completes with 3
+wait states, five cycles with its setup phase, and one that directly follows
+the completion of another with 4. Each synchronizer that resolves late can
+add one. A ``MODE`` write also waits for its drain, as below, and an access
+made while the core is in reset waits until the core leaves it. An access to any other address completes without wait states, with
 ``apb_pslverr`` high and ``apb_prdata`` zero. An address whose bits [1:0] are
 not zero is unmapped, and so is every address from 0x018 up. A write to any of
 the four counters crosses like any other access, completes with
 ``apb_pslverr`` high and changes nothing. A read of ``CLEAR`` returns 0
 without error. The slave starts an access in its setup phase, on
 ``apb_psel``, and registers every response, so ``apb_penable`` is not read.
+An access whose setup phase directly follows the completion of another, with
+``apb_psel`` kept high, starts one ``pclk`` edge later, in its access phase,
+because the acknowledge of the previous one has not yet fallen on the APB
+side.
 As AMBA APB has it, ``apb_pslverr`` and ``apb_prdata`` have a meaning only in
 the cycle in which ``apb_pready`` is high.
 
@@ -254,14 +269,19 @@ before the first ``clk`` edge at which the core sees the request, so it leaves
 out a tile that starts at that edge. The four are read one at a time, so two
 reads can see different tiles when traffic runs in between. The core sees a
 request at the third ``clk`` edge after the ``pclk`` edge at which the slave
-samples ``apb_psel``, or one edge later when the request rises close to a
-``clk`` edge, because it crosses a two-flop synchronizer. So a test that drives
+samples ``apb_psel``, or the ``pclk`` edge after it when the access directly
+follows the completion of another. It can see it one ``clk`` edge later when
+the request rises close to a ``clk`` edge, because it crosses a two-flop
+synchronizer. So a test that drives
 traffic during the access knows that edge to within one cycle.
 
 A write to ``MODE`` takes effect only when the port registers and the request
 queue are empty. From
 the cycle after the core sees the write until the mode is applied, every source
 port holds its ready low, for at least one cycle even when the block is empty.
+The mode is applied at the first edge after the one at which the core sees the
+write that finds the port registers and the request queue empty, and the
+readys are high from that edge.
 Tiles that have started to issue carry their bank numbers with them, so the
 mode does not reach them. Tiles accepted before are completed under the old
 mode, and tiles accepted after run under the new one. So each tile runs wholly
@@ -282,8 +302,9 @@ at least two more rising edges of ``clk``. Until then the APB side may hold a
 register request from its power-up state, which a core already out of reset
 would carry out. Later resets of either side need no such order.
 
-While the core is in reset, ``req_ready``, ``cpw_ready``, ``tst_ready`` and
-every ``qN_valid`` are low. A transfer accepted at the edge at which ``rst_n``
+From the edge at which ``rst_n`` is first seen low until the core leaves
+reset, ``req_ready``, ``cpw_ready``, ``tst_ready`` and every ``qN_valid`` are
+low. A transfer accepted at the edge at which ``rst_n``
 is first seen low is discarded by the reset one edge later. Every tile
 accepted before the reset is either written or not, and every read not yet
 returned is lost, including a tile waiting on a return port. The stored rows
@@ -299,9 +320,25 @@ While the APB side is in reset, ``apb_pready`` is low and ``apb_pslverr`` low.
 ``presetn`` alone does not touch the core: the mode and counters keep their
 values and tile traffic goes on. A register access in flight when
 ``presetn`` falls is abandoned. Whether an abandoned ``MODE`` write or
-``CLEAR`` takes effect is not specified. The next access after ``presetn``
-rises waits until the abandoned handshake has ended, and then completes
-normally.
+``CLEAR`` takes effect is not specified. A ``MODE`` write that waits for its
+drain is dropped once the core sees the APB reset, so it never takes the data
+of a later access. The APB side is in reset from the edge after the first
+edge at which ``presetn`` is seen low until the edge at which it is seen high
+again.
+
+The next access after ``presetn`` rises waits until the abandoned handshake
+has ended, and then completes normally. The handshake ends once the core has
+seen the APB reset and the abandoned request low, whatever the core is
+doing, so the wait does not depend on tile traffic or on the core's reset.
+At the rated clocks the slave starts that access at most 7 ``pclk`` edges
+after ``presetn`` rises, and it completes with at most 9 wait states, or 7
+when ``presetn`` was low at three edges or more. Each synchronizer that
+resolves late can add one. The core sees it at the third ``clk`` edge after the
+``pclk`` edge at which the slave starts it, or one edge later. An access to an
+unmapped address does not wait for the handshake. It completes without wait
+states, or with one when its setup phase falls in the first ``pclk`` cycle
+after ``presetn`` rises, because the APB side is still in reset at that
+edge.
 
 An APB access to a register while the core is in reset waits (``apb_pready``
 low) until the core leaves reset, and then completes against the reset

@@ -931,3 +931,88 @@ At depth 4 the same estimate would be 71,000 to 77,000 logic cells and
 (SRAM clock-to-output, the select mux, the read crossbar and 60 to 120 um of
 wire, about 525 ps against 860 to 900 ps) and the hub's bank data to the
 middle band (up to 125 um, 25 ps more than on the block).
+
+Register crossing repair
+------------------------
+
+The register block's handshake lost track of an abandoned request in two
+ways, and both let a later access complete on the answer to an earlier one:
+
+- ``presetn`` cleared the APB side's request while the core still held it.
+  A ``MODE`` write waiting for its drain then applied the write data of the
+  next access, and that access took the write's acknowledge and the old mode
+  as its own answer.
+- A core reset cleared the acknowledge while the request was high. After an
+  APB reset, a short acknowledge that was still in the synchronizer could
+  then be taken as the answer to the next request, which completed while the
+  core was in reset and was lost.
+
+The repair keeps every acknowledge whole and adds a second handshake for the
+APB reset:
+
+- ``presetn`` raises ``abandon`` on the APB side, beside clearing the request.
+  It stays high until the core answers with ``abandon_ack``, which the core
+  raises once it sees ``abandon`` and the request low. The core clears its
+  acknowledge and drops a held ``MODE`` write while it sees ``abandon``.
+- The APB side starts no request until ``abandon``, its answer and the last
+  acknowledge have all fallen. So no acknowledge of an abandoned request is
+  ever taken as the answer to a later one, and the request's index, write
+  flag and data change only while the core reads none of them.
+- The core reset no longer clears the acknowledge, so once raised it lasts
+  until the request falls. A request that the reset cuts off before its
+  acknowledge (a ``MODE`` write still waiting for its drain) is taken again
+  after the reset, as the interface document allows.
+- ``abandon`` and ``abandon_ack`` are levels of a four-phase handshake, each
+  through a two-flop synchronizer. At power-up ``abandon`` rises with the
+  first ``presetn`` edge, so the acknowledge and the new registers have known
+  values before the core leaves reset, under the same power-up order as
+  before.
+
+The crossing waivers of the request fields and of ``core_data`` rest on the
+fields being held from before the request rises until the acknowledge falls,
+and on the APB side capturing ``core_data`` on the synchronized acknowledge of
+its own request. Both hold again: a launch needs every part of the last
+handshake to have fallen, and the core loads ``core_data`` only when it takes
+a request, before it raises the acknowledge.
+
+Layout by ECO
+~~~~~~~~~~~~~
+
+Every configuration carries the same repair, so the four signed-off layouts
+(1.1 G3, 1.2 E8, grade 1200 H6 and smem64 K13) are patched as 1.2 was, by the
+same derivation and script, and their frozen flows still rebuild them byte
+for byte. The change reaches eight registers (``ack``, ``mode_hold``, the
+request and its fields) and adds six (``abandon``, ``abandon_ack`` and their
+synchronizers), three on each clock. The new registers hang on the clock net
+of their nearest register of the same clock and go into that clock's chain.
+Chain 12 and chain 16 each grow by three flip-flops, which changes the
+polarity that they return.
+
+===================  ========  ====================================================
+Item                 Estimate  Basis
+===================  ========  ====================================================
+Changed registers    8         ``ack``, ``mode_hold``, request, index, write, data
+New registers        6         two handshake levels and two synchronizers
+Gates copied         30        the launch condition and the core's handshake
+Gates removed        25        the old cones of the changed registers
+Start cells moved    0
+===================  ========  ====================================================
+
+Constraints
+~~~~~~~~~~~
+
+Two sign-off checks were weaker than this plan states, and the repaired
+layouts are signed off with both restored:
+
+- The SRAM's 10% derate was applied to its delays alone. Its setup and hold
+  checks (50 ps on every input) now carry it as well, 1.10 early and late, so
+  both grow by 5 ps. The functional constraints of each configuration are
+  inputs of its frozen layout, so the derate stands in a file of its own that
+  the sign-off and the ECO read after them. Hold into the SRAMs is repaired in
+  the ECO wherever the start layout leaves less than 12 ps at FF.
+- No mode timed ``scan_en``: shift mode held it at 1 and the layout flow
+  removes its setup at 937 ps. Shift mode now leaves it free, with its 5 ns
+  budget on ``clk``, so its paths to every scan flip-flop and clock gate on
+  ``clk`` are timed at 10 ns. It reaches the ``pclk`` registers as a crossing,
+  bounded to one shift period (10 ns) in place of the crossings' 937 ps, and
+  their hold is left out as for every crossing.
