@@ -18,6 +18,12 @@ View                                Contents
 ``tech/``                           Seven-layer technology LEF, RC rules and layer map
 ==================================  ================================================================
 
+Every configuration is handed off from its repaired layout (section Register
+crossing repair). ``make eco2-smem-views`` builds the same views from the
+repaired 1.1 into ``build/eco2/smem/views``, and ``eco2-smem_eco1-views``,
+``eco2-smem_1200-views`` and ``eco2-smem64-views`` do so for 1.2, the grade
+and the derivative. ``make views`` still builds those of the frozen 1.1.
+
 The technology files are made by ``flow/tech.tcl``, which derives them from the
 installed ASAP7 platform without M8, M9 and their vias. That script is part of
 the hand-off, since the top must use the same stack. ``make check-top`` places
@@ -25,6 +31,23 @@ the abstract in an empty top in each orientation of ``TOP_FIT_ORIENTS`` (R0 and
 MX by default), routes a sample of pins on every edge, and times the port arcs
 against the block's own timing. With ``TOP_FIT_ROUTE=detailed`` it also routes
 the sample in detail and requires every signal pin on the top's tracks.
+
+Register crossing repair
+------------------------
+
+Every configuration carries the repair of the register block's handshake,
+as an ECO on its signed-off layout (plan, Register crossing repair). At the
+boundary:
+
+- The abstracts, pin orders, outlines and grids are unchanged, byte for
+  byte. The timing models are those of the repaired layouts.
+- The first register access after ``presetn`` rises waits for the abandoned
+  handshake to end, at most 9 wait states at the rated clocks (interface
+  document, Reset). Other accesses keep their 3 or 4 wait states.
+- Three flip-flops join one chain on each clock, so those chains change the
+  polarity that they return (sections below and interface document, Scan).
+- The functional constraints of the hand-off carry the SRAM's check derate
+  (``constraints/sram_checks.sdc``) after the configuration's own.
 
 Release 1.2
 -----------
@@ -34,16 +57,16 @@ and ``WRITE_TILES`` at 0x014 (interface document, Registers), added by an ECO
 on the 1.1 layout. For the top:
 
 - The abstract, the pin order, the outline, the SRAM places and the grid are
-  those of 1.1, byte for byte. ``make eco-views`` builds the views of 1.2
-  into ``build/eco1/views``, and its timing models are committed in
-  ``views/eco1``.
+  those of 1.1, byte for byte. ``make eco2-smem_eco1-views`` builds the views
+  of 1.2 into ``build/eco2/smem_eco1/views``, and its timing models are
+  committed in ``views/eco1``.
 - The timing models of 1.2 differ from those of 1.1 by 1 to 2 ps on most
   arcs at SS, with one entry of the ``q1_data[986]`` tables 17 ps later, and
   the APB input arcs by up to 245 ps (``apb_paddr[3]``), from the longer
   address decode, against their 5 ns budget.
-- Chain 12 has 1,300 flip-flops and chain 16 has 44, so ``scan_out[16]``
-  returns the shifted data true in 1.2 and inverted in 1.1. The order is in
-  ``build/eco1/pnr/scan_chains.txt``.
+- Chain 12 has 1,303 flip-flops and chain 16 has 47, so ``scan_out[12]`` and
+  ``scan_out[16]`` return the shifted data inverted in 1.2, where 1.1 returns
+  chain 16 true. The order is in ``build/eco2/smem_eco1/pnr/scan_chains.txt``.
 - Software that runs on both releases can tell them apart by a read of 0x010,
   which fails with ``apb_pslverr`` in 1.1.
 
@@ -56,7 +79,8 @@ as a layout of its own, for the same slot. For the top:
 - The abstract and the pin order equal those of 1.1 and 1.2 byte for byte,
   and the outline, keep-out and grid are the same. The SRAMs, the cells and
   the clock tree are placed anew, so the GDS is the grade's own.
-- ``make grade-views`` builds its views into ``build/g1200/views``. The timing
+- ``make eco2-smem_1200-views`` builds its views into
+  ``build/eco2/smem_1200/views``. The timing
   models are committed in ``views/g1200``, and the constraints of the
   functional mode are ``constraints/smem_1200_func.sdc``: ``clk`` at 833 ps,
   373 ps budgets on ``req_``, ``cpw_``, ``rst_n`` and the scan ports, 333 ps
@@ -77,9 +101,10 @@ as a layout of its own, for the same slot. For the top:
   That is 55 ps later than 1.1 at SS and 29 ps later at FF.
 - Read latency stays 6 cycles of ``clk`` into an empty block (5.0 ns at
   833 ps), and at most 8 with every return port ready.
-- The scan chains are 16 of 1,240 flip-flops on ``clk`` and one of 44 on
-  ``pclk``, so ``scan_out[16]`` returns the shifted data true, as in 1.2. The
-  order is in ``build/g1200/pnr/scan_chains.txt``.
+- The scan chains are 16 of 1,240 flip-flops on ``clk``, but chain 11 of
+  1,243, and one of 47 on ``pclk``, so ``scan_out[11]`` and ``scan_out[16]``
+  return the shifted data inverted. The order is in
+  ``build/eco2/smem_1200/pnr/scan_chains.txt``.
 
 Outline and pins
 ----------------
@@ -232,13 +257,16 @@ Power grid
 Scan
 ----
 
-- 17 chains: 16 on ``clk`` of 1,236 flip-flops each (``scan_in[15:0]`` to
-  ``scan_out[15:0]``) and one on ``pclk`` of 43 (``scan_in[16]`` to
-  ``scan_out[16]``). Each link inverts, because the scan flip-flops have only
-  an inverted output, so the 16 chains on ``clk`` (even length) return the
-  shifted data true and the ``pclk`` chain (43) returns it inverted. The flow
-  writes the order of each chain to ``build/pnr/scan_chains.txt``.
-- Shift runs at 100 MHz with ``scan_en`` high. Chains 0 to 15 are ordered by
+- 17 chains: 16 on ``clk`` of 1,236 flip-flops each, but chain 12 of 1,239
+  (``scan_in[15:0]`` to ``scan_out[15:0]``), and one on ``pclk`` of 46
+  (``scan_in[16]`` to ``scan_out[16]``). Each link inverts, because the scan
+  flip-flops have only an inverted output, so the chains of even length return
+  the shifted data true and chain 12 returns it inverted. The ECO writes the
+  order of each chain to ``build/eco2/smem/pnr/scan_chains.txt``.
+- Shift runs at 100 MHz with ``scan_en`` high. The shift constraints time
+  ``scan_en`` on its 5 ns budget at 10 ns to every scan flip-flop and clock
+  gate on ``clk``, and into the ``pclk`` registers as a crossing bounded to
+  10 ns. Chains 0 to 15 are ordered by
   the leaves of the clock tree, so adjacent flip-flops share their clock path.
 
 Not checked
@@ -260,12 +288,12 @@ Derivative smem64
 ``smem64`` is the function of release 1.2 with 64 KB in sixteen SRAMs, in two
 rows of eight, on a die of 291.816 x 243.000 um. It is a block of its own,
 with its own abstract, pin order and timing models (``views/smem64``), built
-by ``make smem64-views`` into ``build/smem64/views``. The clocks, port budgets
+by ``make eco2-smem64-views`` into ``build/eco2/smem64/views``. The clocks, port budgets
 and resets are those of the block (sections Clocks, Port budgets and Resets
 and flow control above), and the constraints are ``constraints/smem64_func.sdc`` and
 ``constraints/smem64_shift.sdc``. The committed timing models are those of
-run K13, the closure layout, whose abstract and pin order equal those
-committed before (6,569 signal pins).
+run C4, the repaired closure layout K13, whose abstract and pin order equal
+those committed before (6,569 signal pins).
 
 Orientations
 ~~~~~~~~~~~~

@@ -347,7 +347,9 @@ reset, so a transfer offered in the first cycle after the reset is still
 accepted even when the access is a ``MODE`` write. An access that the core has
 already taken when ``rst_n`` is first seen low completes either with the values
 from before the reset or, taken again after the reset, with the values from
-after it. Which of the two is not specified. A clear or mode write made that way acts on the core as it leaves
+after it. So a ``MODE`` write or ``CLEAR`` that the core carries out in a short
+spell out of reset completes even while the core is in reset again, and the
+next reset clears what it set. Which of the two is not specified. A clear or mode write made that way acts on the core as it leaves
 reset, and a mode write then holds every ready low for the cycles it takes to
 apply, as any mode write does.
 
@@ -364,13 +366,16 @@ ignored.
 Chains      Clock  1.1       1.2        Returns
 ==========  =====  ========  =========  ===========
 0 to 11     clk    1,236     1,236      true
-12          clk    1,236     1,300      true
+12          clk    1,239     1,303      inverted
 13 to 15    clk    1,236     1,236      true
-16          pclk   43        44         inverted in 1.1, true in 1.2
+16          pclk   46        47         true in 1.1, inverted in 1.2
 ==========  =====  ========  =========  ===========
 
-The new registers of 1.2 sit in chains 12 and 16, so chain 16 returns its data
-with the other polarity from 1.1.
+The new registers of 1.2 sit in chains 12 and 16, and so do the three on each
+clock that the register crossing repair adds, so those two chains return
+their data with the polarity that their length gives. Speed grade 1200 has
+1,240 flip-flops in each chain on ``clk`` but chain 11, which has 1,243 and
+returns its data inverted, and 47 on ``pclk``, also inverted.
 
 Derivative smem64
 -----------------

@@ -37,6 +37,52 @@ every run        All four counters are read with the block drained and
 ``random``       Each counter read during traffic, and a clear in traffic.
 ===============  ==========================================================
 
+Register crossing repair
+------------------------
+
+The repair's bench patch extends ``apb_reset`` in every configuration, 1.1
+included, and the patched bench is what each sign-off runs. On the old
+register block the run fails in every configuration, and on the repaired one
+it passes.
+
+===========================  ==================================================
+Case                         Sweep and checks
+===========================  ==================================================
+``MODE`` write abandoned in  ``MODE`` holds 1, three reads stop the block on
+its drain                    quadrant 0 and three tile writes queue behind
+                             them. A ``MODE`` write of 2 waits for the drain,
+                             a one-cycle APB reset abandons it, and the next
+                             access reads a counter or ``MODE`` with
+                             ``apb_pwdata`` 3. ``q0_ready`` rises 8 edges
+                             before to 96 edges after the reset, and the read
+                             starts as ``presetn`` rises or a cycle later
+                             (12 trials). ``MODE`` must end as 1 or 2, the
+                             counter must lie within the model's range and a
+                             ``MODE`` read must equal the value that follows.
+Read abandoned around a      A read waits while the core is in reset, a
+spell out of core reset      one-cycle APB reset abandons it and ``rst_n`` is
+                             high for 2 to 6 edges, 2 to 12 edges after that
+                             reset (55 placements). A ``MODE`` write of 2 made
+                             as ``presetn`` rises must complete only after the
+                             core's last release, and ``MODE`` must then
+                             read 2.
+===========================  ==================================================
+
+On the old register block, 6 of the 12 trials of the first case fail (those
+in which ``q0_ready`` rises after the next access has started, where ``MODE``
+then reads 3) and 20 to 21 of the 55 placements of the second, with a failing
+placement for every spell length. These counts come from copies of the bench
+with one case each and no error limit, since the run itself stops after ten
+errors. The bench stays at twelve runs, and ``apb_reset`` takes about 26,000
+cycles, 28,500 at 833 ps, against its watchdog of 40,000.
+
+A ``MODE`` write that waits through a core reset and meets a spell of two or
+more edges out of reset is carried out in that spell, so its acknowledge
+stands and the write completes even while the core is back in reset, and the
+next reset clears ``MODE`` to 0. That is the interface document's rule for an
+access that the core has taken before a reset. The second case keeps clear of
+it, because its write starts after the spell.
+
 Access taken before a core reset
 --------------------------------
 
