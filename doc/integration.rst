@@ -42,8 +42,8 @@ boundary:
 - The abstracts, pin orders, outlines and grids are unchanged, byte for
   byte. The timing models are those of the repaired layouts.
 - The first register access after ``presetn`` rises waits for the abandoned
-  handshake to end, at most 9 wait states at the rated clocks (interface
-  document, Reset). Other accesses keep their 3 or 4 wait states.
+  handshake to end (interface document, Reset). Other accesses keep their
+  timing.
 - Three flip-flops join one chain on each clock, so those chains change the
   polarity that they return (sections below and interface document, Scan).
 - The functional constraints of the hand-off carry the SRAM's check derate
