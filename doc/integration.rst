@@ -265,8 +265,8 @@ Scan
   order of each chain to ``build/eco2/smem/pnr/scan_chains.txt``.
 - Shift runs at 100 MHz with ``scan_en`` high. The shift constraints time
   ``scan_en`` on its 5 ns budget at 10 ns to every scan flip-flop and clock
-  gate on ``clk``, and into the ``pclk`` registers as a crossing bounded to
-  10 ns. Chains 0 to 15 are ordered by
+  gate on ``clk``. Its paths into the 46 ``pclk`` scan flip-flops are not
+  timed, so the top must settle ``scan_en`` well before it shifts chain 16. Chains 0 to 15 are ordered by
   the leaves of the clock tree, so adjacent flip-flops share their clock path.
 
 Not checked

@@ -1013,6 +1013,7 @@ layouts are signed off with both restored:
 - No mode timed ``scan_en``: shift mode held it at 1 and the layout flow
   removes its setup at 937 ps. Shift mode now leaves it free, with its 5 ns
   budget on ``clk``, so its paths to every scan flip-flop and clock gate on
-  ``clk`` are timed at 10 ns. It reaches the ``pclk`` registers as a crossing,
-  bounded to one shift period (10 ns) in place of the crossings' 937 ps, and
-  their hold is left out as for every crossing.
+  ``clk`` are timed at 10 ns. Into the 46 or 47 ``pclk`` registers it would be
+  a crossing, which the specification bounds to at most 937 ps and which a
+  false path would leave without a bound, so their scan-enable pins take the
+  mode's constant and stay untimed.
