@@ -76,6 +76,18 @@ with one case each and no error limit, since the run itself stops after ten
 errors. The bench stays at twelve runs, and ``apb_reset`` takes about 26,000
 cycles, 28,500 at 833 ps, against its watchdog of 40,000.
 
+The repair's bench patch of 1.1 also adds counter reads to ``apb`` that the
+1.1 bench lacked. Twelve reads of ``CONFLICT_TILES`` and ``EXTRA_CYCLES`` are
+made while both write ports stream conflicting tiles, and the model, which
+knows the ``clk`` edge at which each tile starts to issue, accepts only the
+count held before the third or the fourth ``clk`` edge after the read's setup
+edge (interface document, Registers). The sign-off's mutation check on 1.1
+had found a survivor that reloads ``core_data`` in every cycle but the one that
+takes the request. On that mutant every read fails (``CONFLICT_TILES`` 126
+where 118 is expected), and on the repaired block every read passes. Since
+Verilator resolves every synchronizer at once, the fourth edge is allowed but
+never used.
+
 A ``MODE`` write that waits through a core reset and meets a spell of two or
 more edges out of reset is carried out in that spell, so its acknowledge
 stands and the write completes even while the core is back in reset, and the
