@@ -46,6 +46,14 @@ scheme = "qualified"
 from = ["u_regs.request_index", "u_regs.request_write", "u_regs.request_data"]
 reason = "written by the APB side only when it starts a request, which waits until the acknowledge of the last request, the APB reset's abandon and its answer have all fallen, so they are held from before the request rises until the core can read none of them; the core reads them only while the synchronized request is high or while it holds a MODE write, which it drops when it sees an APB reset"
 
+# In shift mode the pclk registers take scan_en as a constant at their
+# scan-enable pins, while the crossing search holds it low elsewhere.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["u_regs.request_index", "u_regs.request_write", "u_regs.request_data"]
+reason = "in shift mode the request fields and the request itself shift along chain 16, so no functional handshake qualifies them there; the functional mode checks them as qualified data"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.core_data"]
