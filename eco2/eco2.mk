@@ -127,4 +127,9 @@ eco2: $(addprefix eco2-,$(ECO2_CONFIGS))
 eco2-smem64-check-top: eco2-smem64-views
 	@$(eco2_views_smem64) check-top TOP_FIT_ORIENTS="R0 MX MY R180" TOP_FIT_ROUTE=detailed
 
-.PHONY: eco2 eco2-smem64-check-top
+# LOCK-STEP OF THE REPAIRED GRADE AGAINST THE REPAIRED 1.2
+eco2-grade-lockstep: eco2-smem_eco1-sources eco2-smem_1200-sources
+	@$(MAKE) --no-print-directory grade-lockstep LOCKSTEP_DIR=$(ECO2_BUILD)/lockstep \
+	    ECO_RTL_FILES="$(ECO2_RTL_FILES_smem_eco1)" GRADE_RTL_FILES="$(ECO2_RTL_FILES_smem_1200)"
+
+.PHONY: eco2 eco2-smem64-check-top eco2-grade-lockstep
