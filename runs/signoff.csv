@@ -33,37 +33,37 @@ smem64,setup_slack_ns,0.020689
 smem64,synth_cells,48161
 smem64,timed_endpoints,84690
 smem64,wire_length_um,1.9713e+06
-smem_1200,bench_cycles,5089
+smem_1200,bench_cycles,5113
 smem_1200,bench_read_latency_cycles,7
 smem_1200,bench_read_tiles_per_kcycle,1000
 smem_1200,bench_write_tiles_per_kcycle,1000
-smem_1200,cell_area_um2,12536
+smem_1200,cell_area_um2,12538.8
 smem_1200,core_area_um2,47044.8
 smem_1200,die_area_um2,47516.4
-smem_1200,excepted_endpoints,792
+smem_1200,excepted_endpoints,800
 smem_1200,exceptions,10
-smem_1200,hold_slack_ns,0.01153
+smem_1200,hold_slack_ns,0.011292
 smem_1200,max_delays_ns,0.833
 smem_1200,period_ns,0.833
-smem_1200,power_mw,95.3318
-smem_1200,setup_slack_ns,0.027698
-smem_1200,synth_cells,50082
-smem_1200,timed_endpoints,91506
-smem_1200,wire_length_um,1.53521e+06
+smem_1200,power_mw,95.1801
+smem_1200,setup_slack_ns,0.028128
+smem_1200,synth_cells,50112
+smem_1200,timed_endpoints,112100
+smem_1200,wire_length_um,1.53591e+06
 smem_eco1,bench_cycles,5039
 smem_eco1,bench_read_latency_cycles,7
 smem_eco1,bench_read_tiles_per_kcycle,1000
 smem_eco1,bench_write_tiles_per_kcycle,1000
-smem_eco1,cell_area_um2,12547.2
+smem_eco1,cell_area_um2,12550.1
 smem_eco1,core_area_um2,47044.8
 smem_eco1,die_area_um2,47516.4
-smem_eco1,excepted_endpoints,792
+smem_eco1,excepted_endpoints,800
 smem_eco1,exceptions,10
-smem_eco1,hold_slack_ns,0.012395
+smem_eco1,hold_slack_ns,0.011191
 smem_eco1,max_delays_ns,0.937
 smem_eco1,period_ns,0.937
-smem_eco1,power_mw,83.2537
-smem_eco1,setup_slack_ns,0.026066
-smem_eco1,synth_cells,50438
-smem_eco1,timed_endpoints,91490
-smem_eco1,wire_length_um,1.57882e+06
+smem_eco1,power_mw,83.2592
+smem_eco1,setup_slack_ns,0.026557
+smem_eco1,synth_cells,50398
+smem_eco1,timed_endpoints,112076
+smem_eco1,wire_length_um,1.57904e+06

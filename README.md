@@ -14,6 +14,14 @@ Release 1.2 (`smem_eco1`) adds two read-only APB counters, `READ_TILES` and
 derivative `smem64` (release 1.4) holds 64 KB in sixteen SRAMs on an outline
 of its own.
 
+Every configuration now carries the register crossing repair: an APB reset
+starts a handshake of its own with the core, so that no later register access
+can take the answer to an abandoned one, and a core reset no longer cuts the
+acknowledge short. It was added to each signed-off layout by a functional ECO
+(runs C1 to C4, [runs/crossing_repair.rst](runs/crossing_repair.rst)), with
+the SRAM's check derate and the timing of `scan_en` restored in the sign-off
+constraints.
+
 ![Routed layout of 1.1, run G3](doc/images/routed_small.png)
 
 The picture is run G3, the layout of 1.1: SRAMs in four mirrored pairs at
@@ -22,6 +30,8 @@ northeast corner and the M7 grid straps as vertical stripes. See also [G3 at
 full size](doc/images/routed.png), [the placed design](doc/images/placed.png),
 [the ECO patch of E8](doc/images/eco1_patch.png), [grade 1200, run
 H6](doc/images/g1200_routed.png) and [smem64, run K13](doc/images/smem64_routed.png).
+The pictures show the start layouts of the repair, which adds about 45 cells
+near the northeast corner and moves none.
 
 ## Targets and results
 
@@ -56,6 +66,24 @@ measured by the project's own checks. Slacks are at SS unless marked.
 
 ## Status
 
+The repaired layouts (register crossing repair, runs C1 to C4, sign-off run
+R15 on the inputs of commit f606396):
+
+| Configuration | Layout | Final DEF | Sign-off of the repaired layout |
+|---|---|---|---|
+| `smem` 1.1 | C1 on G3 | `9fb14cb7...4264fb` | open: its run had not ended when this was written; own checks pass |
+| `smem_eco1` 1.2 | C2 on E8 | `00bd9ddf...04a8dc` | `SIGNOFF PASS smem_eco1: 30 passed`, setup +26.6 ps, hold +11.1 ps |
+| `smem_1200` 1.3 | C3 on H6 | `50293ca2...6bd19` | `SIGNOFF PASS smem_1200: 30 passed`, setup +28.1 ps, hold +11.3 ps |
+| `smem64` 1.4 | C4 on K13 | `30e02aea...64c4a4` | open: its run had not ended when this was written; own checks and top fit (6.64 ps) pass |
+
+A full sign-off of a repaired layout takes about 2.5 hours, and two side by
+side is the machine's memory limit, so the runs of 1.1 and smem64 were still
+going when this landed. The table below and the rows of 1.1 and smem64 in
+`runs/signoff.csv` are those of release 1.4, before the repair; the rows of
+1.2 and the grade are R15's ([runs/crossing_repair.rst](runs/crossing_repair.rst)).
+
+The layouts before the repair, as released:
+
 | Configuration | Commit | Layout | Sign-off |
 |---|---|---|---|
 | `smem` 1.1 | 1f2cbad (tag `v1.1`) | G3, final DEF `185a85d4...1139e2` | `SIGNOFF PASS smem: 30 passed` |
@@ -89,6 +117,11 @@ lists the rest at its end):
 - smem64: 261 input pins carry 5 to 23 fF of the block's own wire, so the top fit passes on its sample of 47 pins (6.64 ps) and would miss by up to 12.3 ps at the heaviest of them.
 - smem64: a copy in MY or R180 needs a top grid of its own on M7, because its straps fall 0.096 um off the other rail's R0 straps ([doc/integration.rst](doc/integration.rst)).
 - smem64: `QUEUE_DEPTH` 3 was chosen at the first synthesis and is kept; with the SRAM clock gates the nearest-50,000 rule would now pick 4.
+- Repair: `scan_en` is not timed into the 46 or 47 `pclk` scan flip-flops, which take it as the shift mode's constant, because its 5 ns budget on `clk` cannot be bounded across to `pclk` within the specification's 937 ps and a false path leaves that crossing without a bound. It is timed to every scan flip-flop and clock gate on `clk`.
+- Repair: in shift mode the request fields' crossing is taken on its reason alone (scheme other), because the `pclk` registers shift there; the functional mode checks it as qualified data.
+- Repair: a `MODE` write that the core carries out in a spell of two or more edges out of reset completes even when the core is back in reset, and the next reset clears `MODE`, as the interface document now states.
+- Repair: the bench allows a counter read to see the fourth `clk` edge as the synchronizer's late case, which Verilator never produces. The grade's lock-step bench against 1.2 passes on the repaired sources (`make eco2-grade-lockstep`, 8 seeds), which is still no proof.
+- Repair: chains 12 and 16 (the grade's 11 and 16) each gained three flip-flops, so their return polarity changed (interface document, Scan).
 
 ## Building and testing
 
@@ -104,8 +137,9 @@ The test command is `.ci/run`, which installs what is missing and calls `make
 ci`. CI runs the sign-off's function checks of every configuration, the flow
 through placement, the early constraint check and the equivalence of the
 placed netlist for the block and smem64, the block's floorplan check and the
-documents check. `make signoff` rebuilds all four configurations and runs
-their sign-offs, two at a time, and their own checks.
+documents check. `make signoff` rebuilds the four frozen layouts and
+their repairs, and runs the sign-offs of the repaired layouts, two at a time,
+and their own checks.
 
 | Configuration | Make targets |
 |---|---|
@@ -113,9 +147,10 @@ their sign-offs, two at a time, and their own checks.
 | `smem_eco1` 1.2 | `eco-sources`, `eco-synth`, `eco-patch`, `eco1`, `eco-views`, `eco-check-own`, `eco-equivalence`, `eco-final`, `eco-drc-windows` |
 | `smem_1200` 1.3 | `grade-sources`, `grade-synth`, `grade-eco`, `grade-views`, `grade-check-own`, `grade-lockstep`, `grade-final` |
 | `smem64` 1.4 | `smem64-synth`, `smem64-eco`, `smem64-views`, `smem64-check-own`, `smem64-check-top`, `smem64-clock-report`, `smem64-band-cut`, `smem64-final`, `smem64-signoff` |
+| repair of each | `eco2-CONFIG-sources`, `-synth`, `-patch`, `eco2-CONFIG`, `-views`, `-views-update`, `-check-own`, and `eco2-smem64-check-top`, `eco2-grade-lockstep`, with CONFIG one of `smem`, `smem_eco1`, `smem_1200`, `smem64` |
 | all | `check-docs`, `check-docs-bad`, `model` |
 
-`make views` builds the hand-off views of 1.1, 1.2 and the grade (GDS,
+`make eco2-CONFIG-views` builds the hand-off views of a repaired layout (GDS,
 abstract, pin order, Liberty models, netlists, SPEF and SDC), and the sign-off
 holds the copies committed in `views/` equal to a new build. The integration
 notes are in [doc/integration.rst](doc/integration.rst). `build/` is a working
