@@ -102,8 +102,14 @@ eco2_checks_$(1) = $(15) CHECK_DEF=$$(ECO2_PNR_DIR_$(1))/$$(ECO2_NAME).def \
 eco2-$(1)-check-own: $$(ECO2_PNR_DIR_$(1))/$$(ECO2_NAME).gds
 	@$$(eco2_checks_$(1)) check-own
 
+# ADDED CELLS IN THE SIGN-OFF'S DRC WINDOWS
+# Reads the windows of the last sign-off of the configuration.
+eco2-$(1)-drc-windows:
+	python3 eco/drc_windows.py --drc $(BUILD)/signoff/$(1)/drc --start $$(ECO2_START_$(1)).def \
+	    --final $$(ECO2_PNR_DIR_$(1))/$$(ECO2_NAME).def
+
 .PHONY: eco2-$(1)-sources eco2-$(1)-synth eco2-$(1)-patch eco2-$(1) eco2-$(1)-views eco2-$(1)-views-update \
-    eco2-$(1)-check-own
+    eco2-$(1)-check-own eco2-$(1)-drc-windows
 endef
 
 ECO2_MODELS = $(foreach corner,$(VIEWS_CORNERS),smem_$(corner).lib)
