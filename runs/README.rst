@@ -56,6 +56,16 @@ K12    (8)       3           ECO, GDS      +22.2   0        +12.1  0         0  
 K13    1c1ff27   3           ECO, GDS      +22.2   0        +12.1  0         0      77,700  n/a                         smem64.rst
 R14    1c1ff27   3           sign-off      +20.7   0        +11.8  0         0      77,700  11,956 cells                release_1_4.rst
 1.4    a7ff62f   3           release       +20.7   0        +11.8  0         0      77,700  11,956 cells                release_1_4.rst
+C1     (10)      5           ECO, GDS      +23.2   0        +12.9  0         0      76,941  n/a                         crossing_repair.rst
+C2     (10)      5           ECO, GDS      +23.6   0        +12.9  0         0      77,428  n/a                         crossing_repair.rst
+C3     (10)      5           ECO, GDS      +24.9   0        +12.0  0         0      75,210  n/a                         crossing_repair.rst
+C4     (10)      3           ECO, GDS      +22.1   0        +12.1  0         0      77,713  n/a                         crossing_repair.rst
+R15    f606396   5           sign-off      +26.6   0        +11.1  0         0      77,428  12,550 cells (1.2)          crossing_repair.rst
+R15    f606396   5           sign-off      +28.1   0        +11.3  0         0      75,210  12,539 cells (grade)        crossing_repair.rst
+R16    362ae18   5           sign-off      +26.5   0        +11.2  0         0      76,941  12,486 cells (1.1)          crossing_repair.rst
+R16    362ae18   5           sign-off      +26.6   0        +11.1  0         0      77,428  12,550 cells (1.2)          crossing_repair.rst
+R16    362ae18   5           sign-off      +28.1   0        +11.3  0         0      75,210  12,539 cells (grade)        crossing_repair.rst
+R16    362ae18   3           sign-off      +20.7   0        +11.8  0         0      77,713  11,958 cells (smem64)       crossing_repair.rst
 =====  ========  ==========  ============  ======  =======  =====  ========  =====  ======  ==========================  ==============================
 
 Runs F1 and F3 give the sign-off's worst setup (func, SS) and hold (FF), and
@@ -138,3 +148,14 @@ clean clone of 1c1ff27 with ``--record``, and 1.4 the same from a clean clone
 of a7ff62f with ``--release``. Their rows give the derivative's sign-off
 figures (func at SS, FF) on the layout of K13.
 
+(10) Runs of the register crossing repair (runs/crossing_repair.rst), each
+the ECO of one released layout: C1 on G3, C2 on E8, C3 on H6 and C4 on K13.
+They ran before the commits that land their flow and constraints, up to
+f606396, and make rebuilds each final DEF byte for byte at 362ae18. Their
+slacks are the flow's after the ECO (setup at SS, hold at FF), and their
+cells the logic cells of the final DEF by ``check-vt``. R15 and R16 are
+sign-offs of the repaired layouts with ``--record``, one row for each
+configuration (func at SS, FF). R15 judged 1.2 and the grade in the working
+build, and its runs of 1.1 and smem64 were stopped before a verdict. R16
+rebuilt the four layouts in an empty build folder and signed off all four,
+and its rows are those of ``runs/signoff.csv``.

@@ -93,30 +93,99 @@ final database of 1.1 before its ECO stage, then on the repaired layouts:
 Sign-off
 --------
 
-The sign-offs of the repaired layouts ran with ``--record`` in the working
-build, on the sign-off inputs of commit f606396 (later commits change only
-documents and a make target), two at a time (run R15). Each took about
-2.5 hours, most of it in the timing audits of both modes, which now time
-the functional paths in shift mode too.
+The repaired layouts were signed off with ``--record``, two at a time, in
+two runs:
+
+- R15 ran in the working build on the sign-off inputs of commit f606396.
+  1.2 and the grade ended ``SIGNOFF PASS`` after about 2.5 hours each, with
+  a third sign-off or the own checks beside them for part of the time. The
+  runs of 1.1 and smem64 were stopped before a verdict, and their rows
+  stayed those of release 1.4.
+- R16 ran in an empty build folder on the inputs of commit 362ae18, which
+  differ from those of f606396 only in documents, a make target and the rows
+  of 1.2 and the grade. ``make eco2-CONFIG-sources eco2-CONFIG-views``
+  rebuilt the four released layouts and their repairs in 42 minutes, and
+  each final DEF equalled that of its ECO run byte for byte. The sign-offs
+  were then started with the command line of ``make signoff``, 1.1 beside
+  smem64 and then 1.2 beside the grade, and all four ended ``SIGNOFF
+  PASS``. Their rows of ``runs/signoff.csv`` are R16's. ``make signoff``
+  itself was not run as one make.
 
 =============  ==========  ==========  ===========================================
-Sign-off       Wall time   Peak RSS    Verdict
+Sign-off R16   Wall time   Peak RSS    Verdict
 =============  ==========  ==========  ===========================================
-smem_eco1      2 h 26 min  11.8 GB     SIGNOFF PASS smem_eco1: 30 passed
-smem_1200      2 h 34 min  12.0 GB     SIGNOFF PASS smem_1200: 30 passed
-smem           not ended   n/a         running when these records were written
-smem64         not ended   n/a         running when these records were written
+smem           73.9 min    13.5 GB     SIGNOFF PASS smem: 30 passed
+smem_eco1      75.4 min    12.6 GB     SIGNOFF PASS smem_eco1: 30 passed
+smem_1200      73.4 min    11.8 GB     SIGNOFF PASS smem_1200: 30 passed
+smem64         65.8 min    12.6 GB     SIGNOFF PASS smem64: 30 passed
 =============  ==========  ==========  ===========================================
 
-==========================  ==============  ==============
-Figure (sign-off)           1.2 (C2)        1.3 (C3)
-==========================  ==============  ==============
-setup at SS (func)          +26.6 ps        +28.1 ps
-hold at FF                  +11.1 ps        +11.3 ps
-workload power at SS        83.26 mW        95.18 mW
-logic cell area             12,550 um2      12,539 um2
-cells after synthesis       50,398          50,112
-==========================  ==============  ==============
+The slack check's worst endpoints of 1.1 (R16), with the SRAM's check
+derate in the functional mode and ``scan_en`` free in shift mode::
+
+    setup/func/SS   0.026486 ns (at least 0), tst_row[17] to u_intake.tst_same[16]$_DFF_P_/D
+    hold/func/FF    0.011164 ns (at least 0), g_bank[4].u_bank.replay_write$_DFF_P_/QN to g_bank[4].u_bank.u_sram.u_macro/we_in
+    setup/shift/SS  0.38688 ns (at least 0), u_regs.request_index[1]$_DFFE_PP_/QN to u_regs.conflict_tiles[14]$_DFFE_PP_/D
+    hold/shift/FF   0.011164 ns (at least 0), g_bank[4].u_bank.replay_write$_DFF_P_/QN to g_bank[4].u_bank.u_sram.u_macro/we_in
+
+The SRAM and ``scan_en`` figures below are the worst entries of the
+sign-off's own tables of endpoint slack (``timing/MODE/CORNER/sta.tsv`` in
+its output folder): SRAM input pins in the functional mode, and endpoints
+that start at ``scan_en`` in shift mode, setup at SS and hold at FF.
+
+===============================  ============  ============  ============  ============
+Figure (R16)                     1.1 (C1)      1.2 (C2)      1.3 (C3)      smem64 (C4)
+===============================  ============  ============  ============  ============
+setup at SS (func)               +26.5 ps      +26.6 ps      +28.1 ps      +20.7 ps
+hold at FF                       +11.2 ps      +11.1 ps      +11.3 ps      +11.8 ps
+SRAM input setup at SS           +67.7 ps      +67.8 ps      +43.4 ps      +60.2 ps
+SRAM input hold at FF            +11.2 ps      +11.2 ps      +11.3 ps      +16.1 ps
+``scan_en`` endpoints on clk     20,498        20,562        20,570        18,286
+``scan_en`` setup at SS          +1,094 ps     +1,094 ps     +1,799 ps     +1,406 ps
+``scan_en`` hold at FF           +27.6 ps      +23.4 ps      +35.5 ps      +49.2 ps
+workload power at SS             83.87 mW      83.26 mW      95.18 mW      108.20 mW
+logic cell area                  12,486 um2    12,550 um2    12,539 um2    11,958 um2
+cells after synthesis            50,004        50,398        50,112        48,878
+timed endpoints                  111,752       112,076       112,100       103,000
+===============================  ============  ============  ============  ============
+
+The timed endpoints grew from 91,230 (1.1) and 84,690 (smem64) in release
+1.4, because shift mode now times ``scan_en`` and the functional paths.
+
+The rows of 1.2 and the grade came out equal to R15's in every figure. The
+rows of 1.1 and smem64 replace those of release 1.4. Their timed endpoints
+grew from 91,230 and 84,690, because shift mode now times ``scan_en`` and
+the functional paths. The synthesis of the repaired 1.1 RTL has 50,004 cells
+against release 1.1's 50,786, because the synthesizer mapped the whole
+design afresh (its multiplexer trees came out in other cells). The ECO copies
+only the changed registers' cones into the layout, so the layout's cell area
+grew by 3.4 um2.
+
+Own checks
+----------
+
+On the rebuilt layouts of R16, ``make eco2-CONFIG-check-own`` passed every
+target in every configuration, and ``make eco2-smem64-check-top`` passed::
+
+    CHECK scan PASS 17 chains, 3414 bits compared, none wrong                     (1.1)
+    CHECK clock PASS TT: register clock slew 54.6 ps (limit 60), SRAM lead 42.9 ps (50 +/- 25)
+    CHECK vt PASS SLVT 1.2% of 76941 cells (limit 35%)
+    CHECK top_fit PASS 45 ports in R0, MX, MY, R180 at SS, TT, FF, largest difference 6.64 ps (tolerance 10)
+
+The floorplan check (``checks/check_floorplan.tcl``), run by hand on each
+final DEF with its configuration's settings, floorplan and chain list,
+passes every keep-out item (no cell, hard placement and routing blockages
+on M1 to M5, no grid shape, no pin below M7 over it). It fails
+``chain_balance`` on the four repaired layouts, because one chain holds three
+flip-flops more than the rest (63 more in 1.2), and ``chain_wiring``, as on
+every routed layout, because hold buffers sit on scan links. G3 itself fails
+only ``chain_wiring``.
+
+``make eco2-CONFIG-drc-windows`` counts the cells that the repair added
+inside the sign-off's DRC windows: 5 of 45 in 1.1, 5 of 42 in 1.2, 9 of 43 in
+the grade and 7 of 42 in smem64. The deck runs on a fifth of the windows,
+and the repair lies in one band across the north of the die, so only the
+router's checker (0 violations) saw the other cells.
 
 What failed on the way, in runs that were stopped:
 
@@ -131,7 +200,15 @@ What failed on the way, in runs that were stopped:
 - On 1.1 the first run's mutation check showed a survivor in the counter read
   (``first_seen`` inverted for ``core_data``), which the new counter reads in
   ``apb`` catch.
+- R15 stopped before a verdict for 1.1 and smem64, and its sign-offs took
+  about 2.5 hours each, against 66 to 75 minutes in R16.
 
-Not done: the sign-offs of the repaired 1.1 (C1) and smem64 (C4) had not
-reached a verdict when this record was written, and their rows in
-``runs/signoff.csv`` are still those of release 1.4.
+Not done
+--------
+
+- No ``--release`` run was made on the repaired layouts. The figures above
+  meet the release margins of +20 ps of setup and +8 ps of hold at FF, which
+  are goals of the sign-off only for 1.2 and the grade.
+- The DRC deck ran on the sign-off's sample of windows only, as above.
+- Power and IR drop are estimates, because the SRAM's power is the assumed
+  3 mW (3.4 mW in the grade).
