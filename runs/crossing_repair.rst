@@ -149,9 +149,6 @@ cells after synthesis            50,004        50,398        50,112        48,87
 timed endpoints                  111,752       112,076       112,100       103,000
 ===============================  ============  ============  ============  ============
 
-The timed endpoints grew from 91,230 (1.1) and 84,690 (smem64) in release
-1.4, because shift mode now times ``scan_en`` and the functional paths.
-
 The rows of 1.2 and the grade came out equal to R15's in every figure. The
 rows of 1.1 and smem64 replace those of release 1.4. Their timed endpoints
 grew from 91,230 and 84,690, because shift mode now times ``scan_en`` and
@@ -176,8 +173,9 @@ The floorplan check (``checks/check_floorplan.tcl``), run by hand on each
 final DEF with its configuration's settings, floorplan and chain list,
 passes every keep-out item (no cell, hard placement and routing blockages
 on M1 to M5, no grid shape, no pin below M7 over it). It fails
-``chain_balance`` on the four repaired layouts, because one chain holds three
-flip-flops more than the rest (63 more in 1.2), and ``chain_wiring``, as on
+``chain_balance`` on the four repaired layouts, because one chain on ``clk``
+is longer than the rest (by 3 flip-flops in 1.1 and the grade, by 3 or 4 in
+smem64 and by 67 in 1.2), and ``chain_wiring``, as on
 every routed layout, because hold buffers sit on scan links. G3 itself fails
 only ``chain_wiring``.
 

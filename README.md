@@ -106,7 +106,7 @@ lists the rest at its end):
 - 1.2, the grade and smem64: the saturation mutant (bit 22 of `write_tiles`) survives, because the bench cannot reach a count near 2^22 and may not preset the counters inside the block. `make eco-check-counters` proves saturation on the RTL.
 - 1.2: the sign-off's DRC windows hold 522 of the 705 cells that the counters' ECO added (490 in the window over the patch), so only the router's checker saw the other 183 (`make eco-drc-windows`).
 - All four: the sign-off's DRC windows hold 5 of the 45 cells that the repair added in 1.1, 5 of 42 in 1.2, 9 of 43 in the grade and 7 of 42 in smem64, because the deck runs on a fifth of the die's windows and the repair lies in one band across the north of the die, so only the router's checker (0 violations) saw the others (`make eco2-CONFIG-drc-windows`).
-- All four: the floorplan check, which is written for the placed design, fails `chain_balance` on the repaired layouts, because one chain on `clk` holds three flip-flops more than the others (1.2: 63 more), and `chain_wiring` on every routed layout, because hold buffers sit on scan links. Scan shift passes on every chain.
+- All four: the floorplan check, which is written for the placed design, fails `chain_balance` on the repaired layouts, because one chain on `clk` is longer than the others: by 3 flip-flops in 1.1 and the grade, by 3 or 4 in smem64 and by 67 in 1.2, and `chain_wiring` on every routed layout, because hold buffers sit on scan links. Scan shift passes on every chain.
 - 1.3: the worst vertical cut through the SRAM row reads 75.5% at placement against the plan's 70%. Global routing ended with no overflow and detailed routing with no violation.
 - 1.3: the grade's equality to 1.2 at the ports rests on a lock-step bench of 8 seeds on the repaired sources (`make eco2-grade-lockstep`), not a proof.
 - smem64: the input ports keep 1,573 hold cells against the plan's 1,300 for both port classes, because the tool's hold repair pads ends that already meet its margin; a trial that repairs missed ends only and trims the rest reached 1,386 cells in all, with no hold margin to spare ([runs/smem64.rst](runs/smem64.rst)).
